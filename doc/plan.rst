@@ -1,0 +1,369 @@
+Roslyn-HFU specification
+========================
+
+Roslyn-HFU is the charge-grid halo fold unit of one node of the molecular dynamics chip. A node owns a 16 x 16 x 16 block of the PME charge grid. Order-4 spreading also writes three overlap planes past each high face, and those sums belong to the neighbours. The unit accumulates the spread contributions of the node's shell in 20 bank SRAMs. When software starts the fold, it sends the three outside slabs to the +x, +y and +z neighbours in that order, adds what the -x, -y and -z neighbours send into the inside planes, and drains every finished inside point to grid memory. Edge and corner sums reach their owner in two or three hops because each phase carries what arrived in the phase before.
+
+The design is ASAP7, core clock 1.1 GHz (0.909 ns) at SS 0.63 V 100 C, about 111,000 cells and 24 SRAM macros, in three levels:
+
+- ``hfu_bank``, the bank partition, hardened once and placed four times (``u_bank0`` to ``u_bank3``)
+- ``hfu_fold``, the fold partition, placed once (``u_fold``)
+- ``roslyn_hfu``, the top, which holds the mappers, the crossbar, the network registers, the APB registers and the clock and reset logic
+
+The ports and registers seen by the rest of the chip are in the Roslyn-HFU interface document. This document gives the function, the partitions and their boundary, the budgets and the physical plan.
+
+Shell geometry
+--------------
+
+Local coordinates run from 0 to 18 on each axis. Points 0 to 15 are owned, and 16 to 18 are the outside overlap. A coordinate is carried as ``{x[4:0], y[4:0], z[4:0]}``.
+
+The shell is every point with some coordinate in 16..18 (2,763 outside points) plus every owned point with some coordinate in 0..2 (1,899 inside points), 4,662 points in all.
+
+Shell index
+~~~~~~~~~~~
+
+Shell points are numbered with x slowest, then y, then z fastest. The index is a sum of prefix counts:
+
+- plane prefix: ``361 x`` for x < 3, ``1083 + 192 (x - 3)`` for 3 <= x <= 15, ``3579 + 361 (x - 16)`` for x >= 16
+- in a full plane (x < 3 or x >= 16): ``19 y + z``
+- in a partial plane, row prefix: ``19 y`` for y < 3, ``57 + 6 (y - 3)`` for 3 <= y <= 15, ``135 + 19 (y - 16)`` for y >= 16
+- in a full row of a partial plane (y < 3 or y >= 16): ``z``
+- in a partial row: ``z`` for z < 3, ``3 + (z - 16)`` for z >= 16
+
+A full plane holds 361 points and a partial plane 192. For example (16, 16, 16) has index 3579 + 304 + 16 = 3899. A coordinate with a field above 18, or an owned point with no field below 3, is not in the shell.
+
+Words and banks
+~~~~~~~~~~~~~~~
+
+Word ``w = index >> 1`` holds two points, half 0 (even index) in bits 31:0 and half 1 in bits 63:32. The word lives in bank ``w mod 4`` at bank address ``w >> 2`` (0 to 582). The bank address selects SRAM ``address[9:7]`` (0 to 4) and row ``address[6:0]``. The shell needs 2,331 words of the 2,560 that the 20 SRAMs hold.
+
+Values are 32-bit two's complement fixed point. Every add saturates to the signed 32-bit range and sets the saturation flag of its bank. Addition is bit exact and order free as long as no partial sum clips. Once a partial sum clips, the result depends on the order of the adds, and only the order rules below are guaranteed.
+
+Spreading
+---------
+
+Each of the four spread streams delivers one point a cycle, a coordinate and a value. The top maps the coordinate to its bank, address and half, and sends it through the crossbar to that bank's queue for the stream. Four points a cycle are accepted when they fall in four different banks. A point outside the shell is accepted, dropped and counted in ``COORD_ERRORS``.
+
+Order rules for spread points:
+
+- Two points of one stream to one word are added in stream order.
+- Points of different streams to one word, in one cycle or in different cycles, are added in an order that the design does not fix.
+- Every point accepted before a start is added before any send read of the fold.
+
+Fold protocol
+-------------
+
+Phases
+~~~~~~
+
+========  ===========================  ======  ===========================  ===============
+phase     sends (outside slab)         points  receives (adds into)         flits each way
+========  ===========================  ======  ===========================  ===============
+x         x 16..18, all y, all z       1,083   x 0..2, all y, all z         271
+y         y 16..18, x 0..15, all z     912     y 0..2, x 0..15, all z       228
+z         z 16..18, x 0..15, y 0..15   768     z 0..2, x 0..15, y 0..15     192
+========  ===========================  ======  ===========================  ===============
+
+Phase x goes to the +x neighbour and comes from the -x neighbour, and so on. The router delivers by the phase field of each flit and credit, and must deliver in order from each neighbour.
+
+Walks and descriptors
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slab is walked by a strided descriptor in the form of the address generator of "Energy Efficient Coarse-Grain Reconfigurable Array for Accelerating Digital Signal Processing" (slide "The Address Generator"): a base, and for each loop a step, a count and a skip. The walk has three nested loops, z innermost and x outermost, and each loop moves its own coordinate:
+
+.. code-block:: text
+
+   c = base
+   for i_x in 0 .. count_x:
+     for i_y in 0 .. count_y:
+       for i_z in 0 .. count_z:
+         visit c
+         c.z += step_z, plus skip_z after the last i_z
+       c.y += step_y, plus skip_y after the last i_y
+     c.x += step_x, plus skip_x after the last i_x
+
+Each count field holds the number of iterations minus one, so the loops above run from 0 to the field value inclusive. Coordinates wrap at 32. Steps are 5-bit and skips 6-bit two's complement. Because of the wrap, bit 5 of a skip has no effect.
+
+There are six descriptors, a send and a receive one for each phase. Their reset values walk the 16 x 16 x 16 block:
+
+===  =========  ===========  ================  ================  ================
+n    walk       base x,y,z   loop z (count-1,  loop y            loop x
+                             step, skip)
+===  =========  ===========  ================  ================  ================
+0    send x     16, 0, 0     18, 1, -19        18, 1, -19        2, 1, -3
+1    receive x  0, 0, 0      18, 1, -19        18, 1, -19        2, 1, -3
+2    send y     0, 16, 0     18, 1, -19        2, 1, -3          15, 1, -16
+3    receive y  0, 0, 0      18, 1, -19        2, 1, -3          15, 1, -16
+4    send z     0, 0, 16     2, 1, -3          15, 1, -16        15, 1, -16
+5    receive z  0, 0, 0      2, 1, -3          15, 1, -16        15, 1, -16
+===  =========  ===========  ================  ================  ================
+
+The sender and the receiver of a phase walk the same shape, so a flit carries four points in walk order and no addresses. Software can rewrite the descriptors while the unit is idle. A walk must stay in the shell, and the three receive walks together must visit every inside point, or a point is never drained and never cleared. A walk point outside the shell issues no bank operation, breaks the run around it, is sent as zero and has its received value discarded.
+
+Requests
+~~~~~~~~
+
+The fold partition turns walks into word-aligned requests. Consecutive walk points whose shell indices are consecutive form a run. A request starts at a point of a run and takes up to four points of it, but never a point of a third word. A request that starts on an even index takes up to four points (two words), and one that starts on an odd index takes up to three. Each request therefore covers one word or two consecutive words, which lie in two different banks. With the reset descriptors the requests are 271, 240 and 256 in each direction for phases x, y and z.
+
+A request carries the coordinate of its first point, its point count (1 to 4), and for an accumulate the four values and a final flag for each point. The top maps it to one or two word operations.
+
+Flits
+~~~~~
+
+A flit is 136 bits:
+
+=========  ========================================================
+bits       field
+=========  ========================================================
+31:0       point 0 (first in walk order); point k in bits 32k+31:32k
+127:96     point 3
+129:128    phase (0 x, 1 y, 2 z)
+130        epoch
+132:131    valid points minus one
+133        last flit of the phase
+134        parity, the XOR of bits 127:0
+135        zero
+=========  ========================================================
+
+Every flit of a phase carries four points except possibly the last. Unused point fields are zero. A flit whose parity does not match is counted in ``PARITY_ERRORS`` and used as received.
+
+Credits
+~~~~~~~
+
+Credits are granted by the receiver, one a cycle at most, with the tag ``{epoch, phase[1:0]}``. They are numbered in one sequence over the three phases: phase x from 0 to 270, phase y from 271 to 498, phase z from 499 to 690 with the reset descriptors (in general, the flit counts of the receive walks). Credit n reserves inbound slot ``n mod 64``, and the k-th flit of a phase is written into the slot that the k-th credit of that phase reserved. Credit n is granted only when slot ``n mod 64`` is free, and no credit of phase p+1 is granted until every credit of phase p has been. Slots are read in credit order.
+
+Credits of phase x are granted from the first cycle after the start, so the first 64 go out over 64 cycles. A late phase x flit always finds its slot ahead of early phase y flits, so the protocol cannot deadlock however skewed the nodes are.
+
+Credits that reach this node are counted by epoch and phase in the top, on the free-running clock, whether the unit is busy or idle. When a fold starts with epoch e, the counts of the other epoch are cleared, and the counts of epoch e are handed to the fold partition. So a neighbour that starts first, or that starts the next fold while this node is still finishing, never loses its credits. Only credits that arrive while the core is in reset are dropped.
+
+Inbound flits are accepted only while the unit is busy and only with the current epoch. Others are dropped and counted in ``FLIT_DROPS``.
+
+Barrier and phase order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver places a flit by its phase field and checks its parity. The point count and last-flit fields are not needed on receive, because the receive walk marks the end of each phase. A flit or credit with phase field 3 is ignored.
+
+Inbound flits are accumulated strictly in phase order. The phase p barrier passes when every phase p flit has been received and every phase p accumulate has been written back into its bank. Phase p+1 send reads start only after it, because the phase p+1 slab contains points that phase p fills. Phase p+1 accumulates also wait for it, and stay in the inbound slots until then. Holding them keeps the accumulate source quiet at the end of each phase, so the barrier cannot be postponed by the next phase's traffic when a neighbour runs ahead.
+
+Each bank reports a quiet flag for each of its six sources (queue empty and nothing of that source in its pipeline). The top combines the flags with its own mapper and link registers and registers the result. The fold partition samples the accumulate quiet flag only after its own accumulate request register has been empty for three cycles, which covers the registers between them.
+
+Send reads
+~~~~~~~~~~
+
+A send read adds zero, returns the word and clears the halves of the request. It is issued only with a reserved place for its points in the outbound FIFO, which holds 64 flits and lets send reads run ahead of credits. A flit leaves only with a credit of its phase. Phase x send reads start at the start, phase y and z send reads after the barriers of phases x and y.
+
+Fused drain
+~~~~~~~~~~~
+
+An inside point is final after its last receive: phase z if z < 3, else phase y if y < 3, else phase x if x < 3. Its accumulate is issued as accumulate, return and clear, and the returned sum goes straight to the drain packer, so the drain needs no second pass over the banks. Because the clear happens before ``drain_ready`` is known, a final accumulate is issued only with a reserved place for its sums. That place is its entry in the accumulate reorder buffer, taken at issue and freed only when the drain packer has taken the sums. Accumulates without final points do not wait for the drain.
+
+A drain beat is eight points along z (z 0..7 or 8..15) at one (x, y), with ``drain_addr = {x[3:0], y[3:0], z[3:0]}`` of its first point. Grid memory adds each beat into its words, so the points of a beat that are not final in that phase are sent as zero. A beat is sent for every (x, y, z half) with at least one final point in the phase, in the walk order of its first final point. Phases x, y and z send 78, 96 and 256 beats with the reset descriptors.
+
+After a fold every shell word is zero again, because send reads and final accumulates clear their halves.
+
+Start and done
+~~~~~~~~~~~~~~
+
+A write of ``CONTROL.START`` starts a fold with the epoch written with it. The top lowers ``spread_ready``, captures the six descriptors into the core clock domain, and waits until every spread input register, mapper, link, queue and bank pipeline has been quiet for four consecutive cycles. Otherwise a queued spread point could land after the send read that clears its word. The wait is at most 4 x QUEUE_DEPTH + 8 cycles. The fold partition then starts, and ``spread_ready`` stays low until done. Done is when every flit of the three phases has left, every inbound flit has been accumulated and every drain beat has been accepted. A start while busy is refused with PSLVERR. Software writes the opposite epoch at each start, the same on every node.
+
+Bank partition
+--------------
+
+A bank takes one word operation a cycle from six sources: four spread streams, the fold accumulate source and the fold read source. Each source has its own queue of QUEUE_DEPTH entries (8 planned, 4 to 16 allowed) with a bypass when it is empty. A round-robin arbiter picks one request a cycle among the queue heads.
+
+An operation reads a word, adds a value to each half, writes back the sum or zero for each half, and returns the sums when asked:
+
+==================  ==================  ===================  =======
+source              value               write back           return
+==================  ==================  ===================  =======
+spread              point in its half   sum                  no
+fold accumulate     up to two points    zero where final     if any half is final
+fold read           zero                zero in its halves   yes
+==================  ==================  ===================  =======
+
+The read-modify-write pipeline has four stages: arbitration to the SRAM address, SRAM read with forwarding, add, and return. The write of the sum happens at the end of the add stage. Same-address forwarding from every later stage into the add stage covers back-to-back operations on one word at one a cycle. Each bank holds five ``fakeregfile_128x64`` behind a wrapper, and one is enabled per operation.
+
+The saturation flag is sticky. When a clipping add and a clear of the flag fall in one cycle, the flag stays set.
+
+After reset the bank clears all five SRAMs in parallel (128 cycles) and holds ``ready`` low until done. The top keeps ``spread_ready`` low and refuses a start until every bank is ready.
+
+Fold partition
+--------------
+
+The fold partition holds the phase controller, the six walkers with their request cutting, the flit packer and unpacker, the credit counters and grant logic, the barrier and the drain packer. Four ``fakeregfile_64x64`` behind wrappers stage flits. Two form the 64-slot inbound FIFO (128 bits wide) and two the 64-flit outbound FIFO. Headers stay in flip-flops.
+
+The partition issues two request streams to the top, accumulates and send reads, each carrying a 4-bit tag. Up to 16 requests of each source can be outstanding. Returns come back on one stream per bank, each in order and marked with its source and tag. A reorder buffer for each source, indexed by tag, restores walk order.
+
+Partition boundary
+------------------
+
+Every signal that crosses a partition edge is driven by a flip-flop. The top sends each partition a registered synchronous reset and a registered wake signal for its root clock gate.
+
+Bank partition ports
+~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===  ============================================================
+port                       dir  function
+=========================  ===  ============================================================
+clk                        in   core clock, before the root gate
+reset                      in   synchronous reset
+wake                       in   root clock gate request
+scan_en                    in   scan enable, also the root gate's test enable
+scan_in[7:0]               in   chain inputs
+scan_out[7:0]              out  chain outputs
+spread_valid[3:0]          in   one request for each stream
+spread_address[39:0]       in   bank address, 10 bits a stream
+spread_half[3:0]           in   half of the word
+spread_value[127:0]        in   value, 32 bits a stream
+accumulate_valid           in   fold accumulate request
+accumulate_address[9:0]    in
+accumulate_value[63:0]     in   half 1 in bits 63:32, zero for a half not in the request
+accumulate_clear[1:0]      in   clear mask (final points)
+accumulate_tag[4:0]        in   {request tag, word part}
+read_valid                 in   fold read request
+read_address[9:0]          in
+read_clear[1:0]            in   halves of the request
+read_tag[4:0]              in   {request tag, word part}
+credit[5:0]                out  pulse when a queue entry of that source is freed
+return_valid               out
+return_source              out  0 accumulate, 1 read
+return_tag[4:0]            out
+return_data[63:0]          out  both sums after the add
+quiet[5:0]                 out  source queue empty and none of its operations in the pipeline
+ready                      out  clear after reset done
+saturated                  out  sticky saturation flag
+saturated_clear            in   pulse
+stall                      out  pulse for each cycle in which some request waited in a queue
+=========================  ===  ============================================================
+
+Sources are numbered 0 to 3 for the spread streams, 4 for accumulates and 5 for reads. The top keeps QUEUE_DEPTH credits for each source and bank, and sends only with a credit, so the bank never refuses a request.
+
+Fold partition ports
+~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===  ==========================================================
+port                               dir  function
+=================================  ===  ==========================================================
+clk, reset, wake, scan_en          in   as for the bank
+scan_in[7:0], scan_out[7:0]        in,  chains
+                                   out
+start                              in   pulse that starts a fold
+epoch                              in   epoch of the fold, stable while busy
+descriptors[377:0]                 in   descriptor n in bits 63n+62:63n, stable while busy
+busy                               out  from the cycle after start until done
+phase[1:0]                         out  receive phase
+flit_in_valid, flit_in[135:0]      in   inbound flit, already filtered for epoch and busy
+credit_out_valid                   out  credit granted to the upstream node
+credit_out_phase[1:0]              out
+credit_in[2:0]                     in   one pulse for each credit of that phase for our sends
+flit_out_valid, flit_out[135:0]    out  outbound flit, sent only with a credit
+accumulate_request_valid           out
+accumulate_request_ready           in
+accumulate_request_coord[14:0]     out  first point
+accumulate_request_count[2:0]      out  1 to 4
+accumulate_request_value[127:0]    out  point j in bits 32j+31:32j
+accumulate_request_final[3:0]      out
+accumulate_request_tag[3:0]        out
+read_request_valid                 out
+read_request_ready                 in
+read_request_coord[14:0]           out
+read_request_count[2:0]            out
+read_request_tag[3:0]              out
+return_valid[3:0]                  in   one stream for each bank
+return_source[3:0]                 in
+return_tag[19:0]                   in
+return_data[255:0]                 in
+accumulate_quiet, read_quiet       in   combined quiet flags, registered in the top
+drain_valid, drain_ready           out, drain beat handshake
+                                   in
+drain_data[255:0]                  out
+drain_address[11:0]                out
+parity_error                       out  pulse for each inbound flit with a parity error
+read_latency[15:0]                 out  latency of the first read of each bank in the last fold
+=================================  ===  ==========================================================
+
+A descriptor packs the base in bits 14:0 (``{x, y, z}``) and loop L (0 z, 1 y, 2 x) in bits 15+16L+15 : 15+16L as ``{skip[5:0], step[4:0], count_minus_one[4:0]}``.
+
+Requests use valid and ready, with ready driven from a flip-flop in the top, which keeps a place for one more request after lowering it.
+
+The top maps the request's first coordinate to index i0, word w0 and half h0. Point j of the request is in word part ``(h0 + j) >> 1`` at half ``(h0 + j) & 1``. Part 0 goes to bank ``w0 mod 4`` and part 1 to the next bank, each with the tag ``{request tag, part}``. A part is returned when it comes from a read or holds a final point. The top sends a request only when both of its banks have credits.
+
+Latency
+-------
+
+The read latency runs from the cycle in which a fold read request sits accepted in the fold partition's request register to the cycle in which its data sits in the fold partition's return register:
+
+=====  =================================================
+cycle  stage
+=====  =================================================
+1      top mapper register
+2      link register to the bank
+3      queue bypass, arbitration, SRAM address
+4      SRAM read and forwarding
+5      add
+6      bank return register
+7      fold return register
+=====  =================================================
+
+The latency is 7 cycles for every bank without contention, against a limit of 8. The one spare stage is kept for the far bank. The fold partition records the latency of the first read to each bank after a start in ``READ_LATENCY``. Those reads cannot meet contention, because the spread sources are quiet at the start and no accumulate can issue before the first inbound flit, which is at least two network trips away.
+
+The accumulate path takes the same stages, so back-to-back accumulates to one word run at one a cycle.
+
+Fold time
+---------
+
+The figures below come from the reference model (``python3 model/hfu_model.py summary``) with the reset descriptors.
+
+=====  ===========  ========  =====  ======  ======  ===============================
+phase  send points  requests  flits  beats   final   busiest bank operations
+=====  ===========  ========  =====  ======  ======  ===============================
+x      1,083        271       271    78      507     272 (bank 1)
+y      912          240       228    96      624     252 (bank 1)
+z      768          256       192    256     768     269 (bank 0)
+=====  ===========  ========  =====  ======  ======  ===============================
+
+Four banks give four word operations a cycle, and each request costs one or two of them. Operation counts include send reads and accumulates. Because the barriers separate the phases, the fold is bounded by the busiest bank of each phase, 793 operations in all.
+
+The model's cycle estimate assumes identical nodes that start together, 24 cycles of network each way, a 7-cycle read latency, one operation a cycle in each bank shared round robin between the two fold sources, and ``drain_ready`` always high. The phases then take 328, 293 and 312 cycles, each about 40 to 56 cycles longer than its busiest bank's count (write-back of the last accumulates, the barrier, read latency and the network). The last accumulate is written 931 cycles after the start and the last drain beat leaves at 935. The start adds the APB write, about 26 core cycles through the synchroniser, overlapped with the wait for quiet banks (at most 4 x QUEUE_DEPTH + 8 = 40 cycles at depth 8). We expect 975 cycles from the last spread point to the last drain beat, against the specification's 1,200. The 225 cycles left are the margin for start skew between nodes and for drain stalls.
+
+Clocks and resets
+-----------------
+
+=======  ========  ==========================================
+clock    period    use
+=======  ========  ==========================================
+clk      0.909 ns  core, mode func
+clk      10 ns     scan shift, mode shift
+pclk     10 ns     APB, asynchronous to clk
+=======  ========  ==========================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is signed off with 5% OCV.
+
+APB and core
+~~~~~~~~~~~~
+
+Control writes cross from ``pclk`` to ``clk`` by a toggle handshake. The descriptors are held stable while the unit is idle and captured under the synchronised start (a qualified crossing). Status returns by a toggle handshake of its own, from a snapshot that the core refreshes whenever the previous one has been taken, so a status read is a few cycles old.
+
+Both ends of each handshake are cleared to zero by a reset of either domain, through synchronisers. A domain in reset raises a reset request towards the other domain and holds it until the other side acknowledges it. The other side clears its ends of both handshakes while it sees the request. An end uses the handshake toggles again only after it has seen the acknowledge rise and fall. A reset of one side therefore never creates or loses a command or status edge, whatever the power-up state.
+
+The APB side treats itself as busy from a START write until a status snapshot arrives that the core took after receiving the command. A CONTROL write with neither START nor CLEAR only updates EPOCH and sends no command. A START that reaches a core which is already busy (possible only after an APB reset alone) is dropped.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are synchronised in their own domains, assertion and release alike, so every output changes only on its clock. The synchroniser output forces the valid and ready outputs low at once, and the logic behind them enters reset one cycle later. The registered core reset is held for four cycles after the synchroniser releases, so that every gated partition sees clock edges in reset, and the ports stay forced while either the synchroniser or the registered reset is asserted. No port accepts a transfer while the logic behind it is in reset. Core logic uses synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+
+A core reset alone aborts the fold. Every core port deasserts valid and ready, flits and credits in flight are dropped, and APB accesses to core state return PSLVERR until the core is out of reset and has cleared its banks. The integration notes state that every node is flushed before the next start.
+
+An APB reset alone returns the APB registers to their reset values. A fold in progress completes with its captured descriptors.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each partition has one root clock gate at its clock entry. Its enable flip-flop sits beside the gate on the free-running clock and is loaded from the partition's ``wake`` input. The top registers ``wake`` one cycle before the first request can reach the partition, so the gated clock runs from the cycle that the request arrives. Wake is registered for each partition and stays high for three cycles after the last activity. It is the OR of the core reset, the bank clear, fold busy and the start, any request in a spread input register, mapper, link, queue or pipeline, and pending APB commands. The gate's test enable is ``scan_en``. Register enables below it are gated by Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R``. SRAM clock pins hang on the gated register tree. The network input and credit registers stay on the free-running clock in the top, so that flits and credits that arrive while the unit is idle are seen.
+
+A partition output that pulses for one cycle returns to zero before the partition reports quiet, so no pulse is held by a stopped clock.
+
+Scan
+~~~~
+
+There are eight chains at the top. Chain i runs from ``scan_in[i]`` through the top's own segment i, then segment i of ``u_bank0`` to ``u_bank3`` and of ``u_fold``, to ``scan_out[i]``. Each partition balances its own eight segments, so the chains stay within 10% of each other. The ``pclk`` flip-flops sit at the end of chain 7 behind a lockup latch. The flip-flops of the reset and data synchronisers stay out of the chains. Flip-flops are swapped to ``SDFH`` by an odb script and stitched by placement. ``test_mode`` passes ``rst_n`` and ``presetn`` straight to the logic, so that reset is controllable during test.
