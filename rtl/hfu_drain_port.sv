@@ -1,0 +1,54 @@
+// Drain output register with a skid entry towards the fold partition.
+module hfu_drain_port (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          fold_valid,
+  output logic          fold_ready,     // flop
+  input  logic [255:0]  fold_data,
+  input  logic [11:0]   fold_address,
+  output logic          drain_valid,    // flop, before forcing
+  input  logic          drain_ready,
+  output logic [255:0]  drain_data,
+  output logic [11:0]   drain_addr
+);
+
+  logic         fold_fire;
+  logic         output_load;
+  logic         skid_valid;
+  logic         skid_next;
+  logic [255:0] skid_data;
+  logic [11:0]  skid_address;
+
+  assign fold_fire = fold_valid && fold_ready;
+  assign output_load = !drain_valid || drain_ready;
+  assign skid_next = !output_load && (skid_valid || fold_fire);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      fold_ready <= 1'b0;
+    end else begin
+      if (output_load) begin
+        drain_valid <= skid_valid || fold_fire;
+      end
+      skid_valid <= skid_next;
+      fold_ready <= !skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load && skid_valid) begin
+      drain_data <= skid_data;
+      drain_addr <= skid_address;
+    end else if (output_load && fold_fire) begin
+      drain_data <= fold_data;
+      drain_addr <= fold_address;
+    end
+    if (fold_fire && !output_load) begin
+      skid_data <= fold_data;
+      skid_address <= fold_address;
+    end
+  end
+
+endmodule
