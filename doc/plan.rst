@@ -133,7 +133,7 @@ Credits are granted by the receiver, one a cycle at most, with the tag ``{epoch,
 
 Credits of phase x are granted from the first cycle after the start, so the first 64 go out over 64 cycles. A late phase x flit always finds its slot ahead of early phase y flits, so the protocol cannot deadlock however skewed the nodes are.
 
-Credits that reach this node are counted by epoch and phase in the top, on the free-running clock, whether the unit is busy or idle. When a fold starts with epoch e, the counts of the other epoch are cleared, and the counts of epoch e are handed to the fold partition. So a neighbour that starts first, or that starts the next fold while this node is still finishing, never loses its credits. Only credits that arrive while the core is in reset are dropped.
+Credits that reach this node are counted by epoch and phase in the top, on the free-running clock, whether the unit is busy or idle. When a fold starts with epoch e, the counts of the other epoch are cleared, and the counts of epoch e, including a credit that arrives in the start cycle, are handed to the fold partition. So a neighbour that starts first, or that starts the next fold while this node is still finishing, never loses its credits. Only credits that arrive while the core is in reset are dropped.
 
 Inbound flits are accepted only while the unit is busy and only with the current epoch. Others are dropped and counted in ``FLIT_DROPS``.
 
@@ -142,7 +142,7 @@ Barrier and phase order
 
 The receiver places a flit by its phase field and checks its parity. The point count and last-flit fields are not needed on receive, because the receive walk marks the end of each phase. A flit or credit with phase field 3 is ignored.
 
-Inbound flits are accumulated strictly in phase order. The phase p barrier passes when every phase p flit has been received and every phase p accumulate has been written back into its bank. Phase p+1 send reads start only after it, because the phase p+1 slab contains points that phase p fills. Phase p+1 accumulates also wait for it, and stay in the inbound slots until then. Holding them keeps the accumulate source quiet at the end of each phase, so the barrier cannot be postponed by the next phase's traffic when a neighbour runs ahead.
+Inbound flits are accumulated strictly in phase order. The phase p barrier passes when every phase p flit has been received and read from its slot, and every phase p accumulate has been issued and written back into its bank. The quiet flags alone are not enough, because received flits can still wait in their slots. Phase p+1 send reads start only after it, because the phase p+1 slab contains points that phase p fills. Phase p+1 accumulates also wait for it, and stay in the inbound slots until then. Holding them keeps the accumulate source quiet at the end of each phase, so the barrier cannot be postponed by the next phase's traffic when a neighbour runs ahead.
 
 Each bank reports a quiet flag for each of its six sources (queue empty and nothing of that source in its pipeline). The top combines the flags with its own mapper and link registers and registers the result. The fold partition samples the accumulate quiet flag only after its own accumulate request register has been empty for three cycles, which covers the registers between them.
 
@@ -180,7 +180,7 @@ fold accumulate     up to two points    zero where final     if any half is fina
 fold read           zero                zero in its halves   yes
 ==================  ==================  ===================  =======
 
-The read-modify-write pipeline has four stages: arbitration to the SRAM address, SRAM read with forwarding, add, and return. The write of the sum happens at the end of the add stage. Same-address forwarding from every later stage into the add stage covers back-to-back operations on one word at one a cycle. Each bank holds five ``fakeregfile_128x64`` behind a wrapper, and one is enabled per operation.
+The read-modify-write pipeline has four stages: arbitration to the SRAM address, SRAM read with forwarding, add, and return. The write of the sum happens at the end of the add stage. Same-address forwarding covers back-to-back operations on one word at one a cycle. The add stage takes the result of the operation one cycle ahead. The read stage merges the word written by the operation two cycles ahead, because that write falls on the edge of the later read and the SRAM returns the old contents. The forwarded value is the word as written, with cleared halves zero, not the returned sum. Each bank holds five ``fakeregfile_128x64`` behind a wrapper, and one is enabled per operation.
 
 The saturation flag is sticky. When a clipping add and a clear of the flag fall in one cycle, the flag stays set.
 
@@ -235,7 +235,7 @@ saturated_clear            in   pulse
 stall                      out  pulse for each cycle in which some request waited in a queue
 =========================  ===  ============================================================
 
-Sources are numbered 0 to 3 for the spread streams, 4 for accumulates and 5 for reads. The top keeps QUEUE_DEPTH credits for each source and bank, and sends only with a credit, so the bank never refuses a request.
+Sources are numbered 0 to 3 for the spread streams, 4 for accumulates and 5 for reads. The top keeps QUEUE_DEPTH credits for each source and bank, and sends only with a credit, so the bank never refuses a request. A request that bypasses an empty queue returns its credit like a queued one, exactly once.
 
 Fold partition ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +352,7 @@ Resets
 
 ``rst_n`` and ``presetn`` are synchronised in their own domains, assertion and release alike, so every output changes only on its clock. The synchroniser output forces the valid and ready outputs low at once, and the logic behind them enters reset one cycle later. The registered core reset is held for four cycles after the synchroniser releases, so that every gated partition sees clock edges in reset, and the ports stay forced while either the synchroniser or the registered reset is asserted. No port accepts a transfer while the logic behind it is in reset. Core logic uses synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 
-A core reset alone aborts the fold. Every core port deasserts valid and ready, flits and credits in flight are dropped, and APB accesses to core state return PSLVERR until the core is out of reset and has cleared its banks. The integration notes state that every node is flushed before the next start.
+A core reset alone aborts the fold. Every core port deasserts valid and ready, flits and credits in flight are dropped, and APB accesses to core state return PSLVERR until the core is out of reset and has cleared its banks. The integration notes state that every node is flushed before the next start. Because the epoch is one bit, a flush must hold every core in reset for longer than the worst-case network delivery time after the last node entered reset, and no node may start until every node has left reset. The fold protocol model found that a shorter flush lets a stale credit of the aborted fold be spent two folds later.
 
 An APB reset alone returns the APB registers to their reset values. A fold in progress completes with its captured descriptors.
 
