@@ -102,7 +102,7 @@ Descriptors n = 0 to 5 are send x, receive x, send y, receive y, send z and rece
 
 ``CONTROL`` writes cross to the core through one handshake. A second ``CONTROL`` write before the first has reached the core completes with PSLVERR. A write with both START and CLEAR set does both.
 
-Status reads are a snapshot that is a few core cycles old.
+Status reads return a snapshot, so a change in the core reaches ``STATUS`` and the counters within 12 ``pclk`` cycles.
 
 Where requests meet
 -------------------
@@ -120,7 +120,7 @@ back-to-back operations on one word                     each sees the previous r
 START while busy                                        PSLVERR, no effect
 descriptor write while busy                             PSLVERR, no effect
 CONTROL write while a previous one is in flight         PSLVERR, no effect
-APB read of STATUS or a counter during a fold           allowed, snapshot a few cycles old
+APB read of STATUS or a counter during a fold           allowed, snapshot up to 12 ``pclk`` cycles old
 APB access to core state while core in reset            PSLVERR
 inbound flit while idle or of another epoch             dropped, counted in FLIT_DROPS
 inbound flit or credit while core in reset              dropped, not counted
