@@ -90,7 +90,7 @@ address     name             type  fields
 0x008       COORD_ERRORS     RO    [15:0] spread points outside the shell
 0x00C       FLIT_DROPS       RO    [15:0] inbound flits dropped while idle or of another epoch
 0x010       PARITY_ERRORS    RO    [15:0] inbound flits with a parity error
-0x014       READ_LATENCY     RO    [4b+3:4b] latency of the first read of bank b in the last fold
+0x014       READ_LATENCY     RO    [4b+3:4b] latency of the first read of bank b in the last fold, 0 if none
 0x020+4b    STALLS_b         RO    [15:0] cycles in which a request waited in a queue of bank b
 0x100+16n   DESCn_BASE       RW    [4:0] z, [9:5] y, [14:10] x
 0x104+16n   DESCn_LOOP_Z     RW    [4:0] count minus one, [12:8] step, [21:16] skip
