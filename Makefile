@@ -1,0 +1,154 @@
+SHELL := /bin/bash
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+export FLOW_HOME
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
+.PHONY: all model synth floorplan place abstract check ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: top-place
+
+model:
+	$(MAKE) -C model/murphi
+
+# SOURCES PER LEVEL
+COMMON_RTL := rtl/hfu_pkg.sv rtl/hfu_clock_gate.sv rtl/hfu_sync.sv rtl/hfu_reset_sync.sv
+hfu_bank_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/hfu_bank*.sv))
+hfu_fold_RTL := $(COMMON_RTL) rtl/hfu_shell_index.sv rtl/hfu_stage_sram.sv $(sort $(wildcard rtl/hfu_fold*.sv))
+roslyn_hfu_RTL := $(sort $(wildcard rtl/*.sv))
+
+hfu_bank_SHORT := bank
+hfu_fold_SHORT := fold
+roslyn_hfu_SHORT := top
+
+# The top links the placed partitions' abstracts from its scan stage on, and
+# the fold strip takes its width from the bank's.
+roslyn_hfu_PARTITIONS := hfu_bank hfu_fold
+roslyn_hfu_FLOORPLAN_FROM := hfu_bank hfu_fold
+hfu_fold_FLOORPLAN_FROM := hfu_bank
+
+# RUN-TIME LIBRARIES
+# Unzipped copies of the platform's Liberty, for Yosys and OpenROAD alike.
+LIB_SOURCES := $(filter-out %250407.lib.gz,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*))
+
+$(BUILD)/lib/inputs.sha: FORCE
+	@flow/hash.sh $@ $(LIB_SOURCES)
+
+$(BUILD)/lib/done: $(BUILD)/lib/inputs.sha
+	@for f in $(LIB_SOURCES); do \
+	  name=$$(basename $$f .gz); \
+	  case $$f in *.gz) gunzip -c $$f > $(BUILD)/lib/$$name ;; *) cp $$f $(BUILD)/lib/$$name ;; esac; \
+	done
+	touch $@
+
+# STAGES
+# Each stage reruns when the content of its inputs changes: the stamp
+# inputs.sha is rewritten only then, and it includes the previous stage's.
+FLOW_COMMON = flow/common.tcl flow/$(1).tcl
+
+define run_openroad
+cd $(BUILD)/$(1)/$(2) && LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) \
+  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log run.log $(abspath flow/$(2).tcl) > run.out 2>&1 \
+  || { tail -20 run.log; tail -5 run.out; exit 1; }
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(BUILD)/lib/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/synth.tcl $($(1)_RTL) $(BUILD)/lib/inputs.sha
+
+$(BUILD)/$(1)/synth/done: $(BUILD)/$(1)/synth/inputs.sha
+	cd $(BUILD)/$(1)/synth && LEVEL=$(1) STAGE_DIR=$$$$PWD TMPDIR=/tmp \
+	  RTL_FILES="$(abspath $($(1)_RTL))" \
+	  $(YOSYS) -q -l run.log -c $(abspath flow/synth.tcl) > /dev/null || { tail -20 run.log; exit 1; }
+	grep -m1 -i "cells" $(BUILD)/$(1)/synth/stat.txt
+	touch $$@
+
+$(BUILD)/$(1)/scan/inputs.sha: FORCE $(BUILD)/$(1)/synth/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/abstract/done)
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/scan.tcl $(BUILD)/$(1)/synth/inputs.sha \
+	  $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/abstract/inputs.sha)
+
+$(BUILD)/$(1)/scan/done: $(BUILD)/$(1)/scan/inputs.sha
+	$(call run_openroad,$(1),scan)
+	cat $(BUILD)/$(1)/scan/cells.txt
+	touch $$@
+
+$(BUILD)/$(1)/floorplan/inputs.sha: FORCE $(BUILD)/$(1)/scan/done $(foreach p,$($(1)_FLOORPLAN_FROM),$(BUILD)/$(p)/abstract/done)
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/floorplan.tcl flow/pins.tcl flow/top_plan.tcl flow/top_macros.tcl \
+	  $(BUILD)/$(1)/scan/inputs.sha $(foreach p,$($(1)_FLOORPLAN_FROM),$(BUILD)/$(p)/abstract/inputs.sha)
+
+$(BUILD)/$(1)/floorplan/done: $(BUILD)/$(1)/floorplan/inputs.sha
+	$(call run_openroad,$(1),floorplan)
+	touch $$@
+
+$(BUILD)/$(1)/pdn/inputs.sha: FORCE $(BUILD)/$(1)/floorplan/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/pdn.tcl $(BUILD)/$(1)/floorplan/inputs.sha
+
+$(BUILD)/$(1)/pdn/done: $(BUILD)/$(1)/pdn/inputs.sha
+	$(call run_openroad,$(1),pdn)
+	touch $$@
+
+$(BUILD)/$(1)/place/inputs.sha: FORCE $(BUILD)/$(1)/pdn/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/place.tcl flow/pins.tcl flow/stitch.tcl flow/image.py \
+	  constraints/$(1).sdc $(BUILD)/$(1)/pdn/inputs.sha
+
+$(BUILD)/$(1)/place/done: $(BUILD)/$(1)/place/inputs.sha
+	$(call run_openroad,$(1),place)
+	cd $(BUILD)/$(1)/place && $(KLAYOUT) -zz -rd layout=placed.def -rd image=placed.png \
+	  -rd extra_lefs="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/abstract/$(p).lef))" \
+	  -r $(abspath flow/image.py) > image.log 2>&1 || { tail image.log; exit 1; }
+	cat $(BUILD)/$(1)/place/timing.txt
+	touch $$@
+
+$(BUILD)/$(1)/abstract/inputs.sha: FORCE $(BUILD)/$(1)/place/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl \
+	  constraints/$(1).sdc $(BUILD)/$(1)/place/inputs.sha
+
+$(BUILD)/$(1)/abstract/done: $(BUILD)/$(1)/abstract/inputs.sha
+	cd $(BUILD)/$(1)/abstract && for corner in SS FF; do \
+	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) CORNER=$$$$corner \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log run_$$$$corner.log \
+	    $(abspath flow/abstract.tcl) > /dev/null || { tail -20 run_$$$$corner.log; exit 1; }; \
+	done
+	touch $$@
+
+$($(1)_SHORT)-check: $(BUILD)/$(1)/place/done
+	LEVEL=$(1) DB=$(BUILD)/$(1)/place/placed.odb \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: $($(1)_SHORT)-check $($(1)_SHORT)-synth $($(1)_SHORT)-scan $($(1)_SHORT)-floorplan $($(1)_SHORT)-pdn $($(1)_SHORT)-place $($(1)_SHORT)-abstract
+$($(1)_SHORT)-synth: $(BUILD)/$(1)/synth/done
+$($(1)_SHORT)-scan: $(BUILD)/$(1)/scan/done
+$($(1)_SHORT)-floorplan: $(BUILD)/$(1)/floorplan/done
+$($(1)_SHORT)-pdn: $(BUILD)/$(1)/pdn/done
+$($(1)_SHORT)-place: $(BUILD)/$(1)/place/done
+$($(1)_SHORT)-abstract: $(BUILD)/$(1)/abstract/done
+endef
+
+$(foreach level,hfu_bank hfu_fold roslyn_hfu,$(eval $(call level_rules,$(level))))
+
+synth: bank-synth fold-synth top-synth
+floorplan: bank-floorplan fold-floorplan top-floorplan
+place: bank-place fold-place top-place
+abstract: bank-abstract fold-abstract
+check: bank-check fold-check top-check
+
+# CI
+# The bank partition through placement, then the checks on its placed database.
+ci-flow: bank-check
+	mkdir -p $(BUILD)/hfu_bank/checks
+	cd $(BUILD)/hfu_bank/checks && LEVEL=hfu_bank STAGE_DIR=$$PWD BUILD_DIR=$(abspath $(BUILD)) \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log run.log $(abspath flow/checks.tcl) > /dev/null \
+	  || { tail -30 run.log; exit 1; }
+	! grep -E "WARNING STA-[0-9]+\].* not found" $(BUILD)/hfu_bank/checks/run.log
+	grep "CHECKS PASSED" $(BUILD)/hfu_bank/checks/run.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,38 @@
+# SYNTHESIS
+set top hfu_fold
+set blackbox_modules {}
+set abc_target_ps 650
+set clock_gate_min_flops 4
+
+# FLOORPLAN
+# A strip as wide as the two bank columns and their channel in the top, and
+# as high as 52% utilisation of cells and SRAMs needs.
+set width_from_bank 1
+set core_utilisation 0.52
+set core_margin 1.08
+
+# Four SRAMs upright in the middle of the north edge, under the network pins,
+# each with its pin gap on the west.
+set sram_master fakeregfile_64x64
+set sram_row_start centre
+set sram_orient R0
+set sram_pin_gap 6.0
+set sram_halo 1.0
+
+set pin_sides {
+  north {flit_in* flit_out* credit_in* credit_out*}
+  east  {drain_*}
+  south {clk reset wake scan_* start epoch descriptors* busy phase* accumulate_* read_* return_* parity_error}
+}
+
+set max_routing_layer M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER GRID
+set pdn_top_layer M6
+
+# PLACEMENT
+set max_utilisation 0.75
+set place_density 0.70
+set scan_chains 8
