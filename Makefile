@@ -9,13 +9,16 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
-.PHONY: all model synth floorplan place abstract check ci-flow clean FORCE
+.PHONY: all model ci synth floorplan place abstract check ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: top-place
 
 model:
 	$(MAKE) -C model/murphi
+
+ci:
+	scripts/ci.sh
 
 # SOURCES PER LEVEL
 COMMON_RTL := rtl/hfu_pkg.sv rtl/hfu_clock_gate.sv rtl/hfu_sync.sv rtl/hfu_reset_sync.sv
@@ -106,11 +109,11 @@ $(BUILD)/$(1)/place/done: $(BUILD)/$(1)/place/inputs.sha
 	touch $$@
 
 $(BUILD)/$(1)/abstract/inputs.sha: FORCE $(BUILD)/$(1)/place/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl Makefile \
 	  constraints/$(1).sdc $(BUILD)/$(1)/place/inputs.sha
 
 $(BUILD)/$(1)/abstract/done: $(BUILD)/$(1)/abstract/inputs.sha
-	cd $(BUILD)/$(1)/abstract && for corner in SS FF; do \
+	cd $(BUILD)/$(1)/abstract && for corner in SS TT FF; do \
 	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) CORNER=$$$$corner \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log run_$$$$corner.log \
 	    $(abspath flow/abstract.tcl) > /dev/null || { tail -20 run_$$$$corner.log; exit 1; }; \

@@ -54,17 +54,28 @@ set_input_delay {*}$outside -min 25 $top_inputs
 set_input_delay {*}$outside -max [expr {$period - 30 - 150}] $returns
 set_input_delay {*}$outside -min 25 $returns
 
-# REQUESTS, FLITS, CREDITS, DRAIN AND STATUS
-# Every output leaves a register. The partition keeps 180 ps for the scan
-# flop, the inverter behind its QN and the port buffer, and the rest of the
-# cycle goes to the wire and the top's logic, which for the requests is the
-# coordinate mapper.
-set_output_delay {*}$outside -max [expr {$period - 30 - 180}] [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
-
-# SCAN PORTS
-# In func mode scan_out only repeats the last flop of each segment into SI
-# pins that scan_en deselects, so those paths carry no function.
-if {$mode == "func"} {
-  set_false_path -to [get_ports scan_out*]
+# REQUESTS
+# Every output leaves a register. A request goes through the top's
+# coordinate mapper, so the partition keeps only 180 ps for the scan flop,
+# the inverter behind its QN and the port buffer.
+set requests {}
+foreach port [all_outputs] {
+  if {[string match *_request_* [get_full_name $port]]} {
+    lappend requests $port
+  }
 }
+set_output_delay {*}$outside -max [expr {$period - 30 - 180}] $requests
+set_output_delay {*}$outside -min 0 $requests
+
+# FLITS, CREDITS, DRAIN AND STATUS
+# These land in top registers that sit in the margin beside the pins, behind
+# at most one gate, so the partition keeps 400 ps to bring them from the
+# SRAM side of the strip to its edge.
+set registered_outputs {}
+foreach port [all_outputs] {
+  if {![string match *_request_* [get_full_name $port]]} {
+    lappend registered_outputs $port
+  }
+}
+set_output_delay {*}$outside -max [expr {$period - 30 - 400}] $registered_outputs
+set_output_delay {*}$outside -min 0 $registered_outputs

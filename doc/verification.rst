@@ -23,7 +23,7 @@ Network
 
 The router is modelled as a merge that keeps each neighbour's order and delivers at most one flit and one credit a cycle on each port. Flits and credits take 24 cycles each way.
 
-- Three upstream models (``-x``, ``-y`` and ``-z``) each send one phase with their own start skew and random slab values. A model sends a flit only with a credit of its phase and epoch from this node, one a cycle at most, and not before its own data is ready (12, 340 and 633 cycles after its start for phases x, y and z).
+- Three upstream models (``-x``, ``-y`` and ``-z``) each send one phase with their own start skew and random slab values. A model sends a flit only with a credit of its phase and epoch from this node, one a cycle at most, and not before its own data is ready (12, 340 and 633 cycles after its start for phases x, y and z). A slow model leaves a random gap of 2 to 9 cycles after each flit and pauses once in mid phase, so that the node often waits for a flit in a slot that it has used before.
 - Three downstream models (``+x``, ``+y`` and ``+z``) grant credits for this node's sends, one a cycle, following the 64-slot rule for their own phase. Their earlier phases, which share the slots, are represented by grant and consume offsets (1 and 2 cycles for x, 260 and 330 for y, 550 and 625 for z). Each checks every received flit bit for bit, header included.
 
 The bench also keeps the node's own view of the credit protocol. Every outbound flit must have a credit of its epoch and phase, counted whenever the core was out of reset. Every credit that the node grants must belong to a started fold of that epoch, follow the phase order, stay within the phase's flit count and find its slot free, meaning that the flit of credit n - 64 has already reached the node. A credit granted with no fold started is reported as an unrequested start.
@@ -31,7 +31,9 @@ The bench also keeps the node's own view of the credit protocol. Every outbound 
 Drain and APB
 ~~~~~~~~~~~~~
 
-The grid-memory model accepts beats with ``drain_ready`` stalls where a run asks for them, checks each beat against the expected sequence and adds it into a 4,096-word grid. The grid is compared with the reference after every fold. The APB driver runs in its own process on ``pclk`` and changes its outputs 1 ns after the edge.
+The grid-memory model accepts beats with ``drain_ready`` stalls where a run asks for them, checks each beat against the expected sequence and adds it into a 4,096-word grid. The grid is compared with the reference after every fold. The APB driver runs in its own process on ``pclk`` and changes its outputs 1 ns after the edge. Normally it leaves one idle cycle between transfers. A chained transfer starts its setup phase in the cycle right after the access phase of the one before, which is the only way to reach the core crossing while a ``CONTROL`` command is still in flight.
+
+After every completed fold the bench reads ``READ_LATENCY``. A bank that the phase x send walk reads must show 7, a bank that no send walk reads must show 0, and a bank first read in a later phase must show a nonzero value, because its first read can meet accumulates at the barrier.
 
 Monitors
 ~~~~~~~~
@@ -40,7 +42,7 @@ These checks run in every test:
 
 - From the third ``clk`` edge after ``rst_n`` falls until it rises, ``spread_ready``, ``noc_out_valid``, ``noc_in_credit_valid`` and ``drain_valid`` must be low. ``spread_ready`` must stay low for 128 cycles after the release.
 - From the third ``pclk`` edge after ``presetn`` falls, ``pready``, ``pslverr`` and ``prdata`` must be low.
-- Those valid and ready outputs may change only at a ``clk`` edge, and the APB outputs only at a ``pclk`` edge.
+- Those valid and ready outputs may change only at a ``clk`` edge, and the APB outputs only at a ``pclk`` edge. With ``test_mode`` high a change at the instant of an ``rst_n`` or ``presetn`` edge is allowed too, because the resets then bypass their synchronisers.
 - ``spread_ready`` must be low from 16 cycles after the start write until the node has sent its last flit and taken its last beat, and ``drain_valid`` must be low with no fold running.
 - A watchdog ends the run after 30,000 cycles or 200 us.
 
@@ -50,48 +52,83 @@ Runs
 ==============  ================================================================  ==========================  =============
 run             what it checks                                                    rules                       findings
 ==============  ================================================================  ==========================  =============
-workload        Charges near the faces with their 4 x 4 x 4 stencils on four       fold protocol, fused        D2, D3
-                streams at full rate (shell points in every bank, six points       drain, READ_LATENCY
+workload        Charges near the faces with their 4 x 4 x 4 stencils on four      fold protocol, fused        D2, D3
+                streams at full rate (shell points in every bank, six points      drain, READ_LATENCY
                 outside the shell), an immediate start, a fold with small skews,
                 and 460 idle cycles. Prints the fold cycles, the busy and idle
                 windows and the read latency of each bank.
-stream          One bank per stream, four points a cycle over a 300-cycle          spreading, start and done   D4
-                window. Then 40 points into bank 1 around word 1789 and an
-                immediate start, with exact sums.
-same_address    300 points on stream 0 to one word (one half, then both), then     order rules, forwarding
+stream          For each bank in turn, a conflict burst of 2,200 points from all  spreading, STALLS, clock    D4
+                four streams into that bank, whose last three points on each      gating, start and done
+                stream clip a word of their own. After 300 idle cycles
+                ``STATUS.SATURATED`` must show that bank alone and ``STALLS``
+                must be exact (below). Then one bank per stream, four points a
+                cycle over a 300-cycle window, and 40 points into bank 1 around
+                word 1789 with an immediate start.
+same_address    300 points on stream 0 to one word (one half, then both), then    order rules, forwarding
                 four streams on that word in the same cycles. Sums checked
                 through the fold.
-core_reset      Core reset in mid spread, with APB checks during the reset and     resets, reset and idle      D6, D7, D11
-                the bank clear. Core reset in mid drain with ``drain_ready``       behaviour
-                stalls. A point offered when ``spread_ready`` rises and a
-                STATUS read in the next ``pclk`` cycle, after each reset. Then
-                a clean fold with exact sums and counters.
-apb_reset       Power-up, both resets together and each reset alone while idle     resets, APB and core        D6
-                (no fold may start). An APB reset in mid fold with rewritten
+core_reset      One point in every shell word, so that every row of the five      resets, bank clear, reset   D6, D7, D11
+                SRAMs of every bank holds a value. Core reset in mid spread, wit  and idle behaviour, fold
+                APB checks during the reset and the bank clear. Core reset in mi  protocol findings
+                drain with ``drain_ready`` stalls and credits and flits in
+                flight, held longer than the network delay. A point offered when
+                ``spread_ready`` rises and a STATUS read in the next ``pclk``
+                cycle, after each reset. Then two clean folds (epochs 0 and 1)
+                whose second fold's ``+x`` and ``+y`` neighbours start during
+                the first, with exact sums and counters.
+apb_reset       Power-up, both resets together and each reset alone while idle    resets, APB and core, sca   D6
+                (no fold may start). An APB reset in mid fold with rewritten      mode resets
                 phase x walks: the fold completes with its captured walks, an
                 access in the first ``pclk`` cycle after the release reads the
                 reset descriptor, and a following fold uses the reset walks.
-saturation      Spread adds that clip both ways, a mixed-sign word on one          words and banks, STATUS,    D12
-                stream, fold adds that clip, ``STATUS.SATURATED`` against the      CONTROL.CLEAR
+                Then ``test_mode`` high (``scan_en`` low): APB accesses and a
+                fold, ``spread_ready`` low at the first ``clk`` edge after
+                ``rst_n`` falls, an access with no wait state in the first
+                ``pclk`` cycle after ``presetn`` rises, and a last fold.
+saturation      Spread adds that clip both ways, a mixed-sign word on one         words and banks, STATUS,    D12
+                stream, fold adds that clip, ``STATUS.SATURATED`` against the     CONTROL.CLEAR
                 reference flags, and ``CONTROL.CLEAR``.
-errors          Six points outside the shell, three flits while idle, two flits    registers, where requests
-                of the wrong epoch in mid phase x, one phase y flit with bad       meet
-                parity (used as received), START and a descriptor write while
-                busy, unmapped addresses and read-only writes.
-drain_stall     ``drain_ready`` low for 150 and 120 cycles in mid fold, and 20%    fused drain                 D9
+errors          Chained transfers after a ``CONTROL.CLEAR``: a second             registers, where requests
+                ``CONTROL`` write must get PSLVERR and leave EPOCH unchanged,     meet
+                and a STATUS, descriptor or counter read must not. Six points
+                outside the shell, three flits while idle, two flits of the
+                wrong epoch in mid phase x, one phase y flit with bad parity
+                (used as received), START and a descriptor write while busy,
+                unmapped addresses and read-only writes.
+drain_stall     ``drain_ready`` low for 150 and 120 cycles in mid fold, and 20%   fused drain                 D9
                 random stalls. Sums exact.
-skew            An early ``-y`` neighbour (60 cycles) and an early ``+x``          credits, barrier            D1, D5
-                neighbour whose credits arrive while idle (300 cycles): at most
+skew            An early ``-y`` neighbour (60 cycles) and an early ``+x``         credits, barrier, slot      D1, D5
+                neighbour whose credits arrive while idle (300 cycles): at most   reuse
                 1,200 cycles and phase y sends within 40 cycles of the last
-                phase x flit. Then a ``-x`` neighbour 400 cycles late.
-two_folds       Epochs 0, 1 and 0. The second fold's ``+x`` and ``+y``             credits, start and done
+                phase x flit. Then a ``-x`` neighbour 400 cycles late. Then slow
+                ``-x`` and ``-y`` neighbours (300-cycle pauses after flits 90
+                and 100) and a ``-z`` neighbour whose flits wait in their slots
+                for the phase y barrier.
+two_folds       Epochs 0, 1 and 0. The second fold's ``+x`` and ``+y``            credits, start and done
                 neighbours start during the first fold. The third fold has no
                 spread and zero inbound values, so every flit and beat must be
                 zero.
-descriptors     Reset value of every register, then phase x walks with y           walks and descriptors
-                descending and phase y walks with x descending, a fold, the
-                reset walks written back, and a second fold.
+descriptors     Reset value of every register, then phase x walks with y          walks and descriptors,
+                descending and phase y walks with x descending and a fold. Then   READ_LATENCY, bank queues
+                three folds with small walks (below), the reset walks written
+                back, and a last fold.
 ==============  ================================================================  ==========================  =============
+
+Stall count
+~~~~~~~~~~~
+
+Each burst of the stream run follows a ``CONTROL.CLEAR``, and no other request reaches any bank, so ``STALLS`` of the three other banks must stay 0. The burst bank takes one operation a cycle, and its arbiter grants a queue head in every cycle in which some request waits, so a stall cycle is always a grant cycle and the count is at most the 2,200 requests. We assume that the queues never run dry before the last point is accepted, which holds for any credit loop shorter than the 32 credits that the four streams hold for the bank. Only the first request, which bypasses the empty queues, and the last one, which has nothing left behind it, can be granted in a cycle without a waiting request. The bench therefore requires 2,198 to 2,200 (the design gives 2,199 in every bank). A bank that stopped its clock with points still queued would also miss the saturation of the last points, which is why the flag is read only after the idle cycles.
+
+Small walks
+~~~~~~~~~~~
+
+The first small fold of the descriptors run covers one row of 12 points in phase x (x 0..2 and 16..18, y 3, z 6..9), one column of 3 points in phase y (x 3, z 5) and two rows of 3 points in phase z (x 3, y 4 and 5), which gives 3, 1 and 2 flits. Its send walks read banks 1 to 3 only, so ``READ_LATENCY`` of bank 0 must read 0 while the bank returns final sums of accumulates.
+
+The second small fold keeps that phase x and walks 39 single points in phases y and z (x 3..15). The phase y send walk reads y 17 at z 2, 10 and 18, and the receive walk adds into y 1 at z 0, 8 and 16, all in bank 3. The ``-y`` neighbour is ready at the start and the ``-x`` neighbour is 100 cycles late, so the ten phase y flits wait in their slots and both fold sources compete for bank 3 from the phase x barrier on. Phase z receives x 3..15, y 1, z 0..2 and sends z 16..18 of the same rows, so every point that phase y touched is cleared.
+
+The third small fold sends and receives one flit of two points in each of phases x and y (x 16 and 0, y 3, z 3..4, then x 3, y 16..17 and 0..1, z 3) and keeps the phase z walks of the first.
+
+Because these receive walks do not visit every inside point, every received point is either final in its phase or visited again later, and spread points go only to points of the six walks. Any other point would keep its sum after the fold.
 
 Four further cases come from the reviews of the plan. Credits granted by a neighbour that starts first are covered by skew and two_folds. Handshake toggles at power-up and after either reset are covered by apb_reset and core_reset, where any credit granted without a start write fails the run. The early ``-y`` neighbour is the first fold of skew. A core reset in mid drain is in core_reset, under the edge and reset monitors.
 
@@ -112,19 +149,21 @@ figure                                   run           definition
 Results
 -------
 
-All eleven runs pass on the current RTL with seeds 1, 2, 3, 11 and 12. Together they take about 1.2 s of simulation on one core. The Verilator build takes about 45 s with eight jobs.
+All eleven runs pass on the current RTL with seeds 1, 2 and 3. Together they take about 2.0 s of simulation on one core. The Verilator build takes about 47 s with four jobs.
 
 ==========================  ========
 figure                      seed 1
 ==========================  ========
-fold_cycles                 942
+fold_cycles                 969
 spread_rate_x100            400
 same_address_rate_x100      100
 read_latency_min            7
 read_latency_max            7
 ==========================  ========
 
-The skew run reports 933 cycles from the start write to the last beat with the early neighbours, phase y sends 35 cycles after the last phase x flit, and 1,271 cycles with the late ``-x`` neighbour.
+The skew run reports 964 cycles from the start write to the last beat with the early neighbours, phase y sends 35 cycles after the last phase x flit, and 1,304 cycles with the late ``-x`` neighbour.
+
+The mutant check catches 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic. Two survivors only keep a root clock gate open (the fold wake stuck high, and the bank 1 gate's test enable inverted), which changes power and nothing at the ports. One changes the arbiter's first grant after reset, which only moves adds whose order the specification leaves free. One lets the bank 3 read mapper send without a queue credit, which no run reaches (see below). Of the control survivors, one starts the bank clear at another row but still visits all 128 rows, and one makes a receive walker load its y jump in every cycle, which no run shows at the ports and which we expect to be harmless while the descriptors are held stable.
 
 Two behaviours are tolerated and noted here:
 
@@ -135,9 +174,10 @@ Not covered
 -----------
 
 - The downstream models stand for their neighbours' earlier phases with fixed offsets instead of sharing a real 64-slot pool with other senders.
-- A second ``CONTROL`` write before the first has reached the core is not tested, because two APB writes are 22 core cycles apart and the crossing is faster.
 - Credits of the other epoch arriving during a fold are only exercised through the next fold's early neighbours, not as stray credits.
-- Walk points outside the shell and walks of other shapes are not tested. Both rewritten walks keep the shape of the reset walks.
-- ``STATUS.PHASE``, the ``STALLS`` counters (printed only) and counter saturation at 65,535 are not checked.
+- Walk points outside the shell are not tested, and no receive walk set that leaves inside points unvisited is run with data in those points.
+- ``STATUS.PHASE`` and counter saturation at 65,535 are not checked. ``STALLS`` is checked only after the conflict bursts, and only printed after the workload fold.
+- Whether a fold source ever fills its bank queue is not visible at the ports. The bank 3 walks of the descriptors run aim at it, but no run is known to reach the credit limit of a fold source.
+- An accumulate and a read-clear of the same half two cycles apart cannot be set up from the ports, because the barrier separates an accumulate from a later phase's send read of its point. The early ``-z`` neighbour of the skew run makes phase z accumulates and send reads run together on the words that pair z = 2 with z = 16, but the bench cannot see how close they come in the bank.
 - Only a few reset instants are tried in each run, at random points within a cycle.
 - Scan, clock gating and the four-state reset behaviour belong to other checks.

@@ -2,9 +2,9 @@ include = "signoff/hfu_bank.limits.toml"
 design = "designs/hfu_bank.json"
 
 [files]
-synth = "build/hfu_bank/synth.v"
-odb = "build/hfu_bank/final.odb"
-gds = "build/hfu_bank/final.gds"
+synth = "build/flow/hfu_bank/synth/netlist.v"
+odb = "build/flow/hfu_bank/final/final.odb"
+gds = "build/flow/hfu_bank/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +28,22 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [power]
 workload = "test=workload"
+
+# PORT BUDGETS
+# Inputs come from top registers in the channel beside the pins, outputs
+# leave a scan flop and keep 180 ps inside; the specification derives both.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.300]
+output_ns = [0.0, 0.699]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.025, 0.300]
+output_ns = [0.0, 9.790]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

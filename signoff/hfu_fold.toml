@@ -2,9 +2,9 @@ include = "signoff/hfu_fold.limits.toml"
 design = "designs/hfu_fold.json"
 
 [files]
-synth = "build/hfu_fold/synth.v"
-odb = "build/hfu_fold/final.odb"
-gds = "build/hfu_fold/final.gds"
+synth = "build/flow/hfu_fold/synth/netlist.v"
+odb = "build/flow/hfu_fold/final/final.odb"
+gds = "build/flow/hfu_fold/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +28,43 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [power]
 workload = "test=workload"
+
+# PORT BUDGETS
+# Bank returns cross the die into the return register, requests pass the
+# top's mapper, and the other outputs land in top registers beside the
+# pins; the specification derives each share.
+[[timing.port]]
+name = "return_*"
+modes = ["func"]
+input_ns = [0.025, 0.729]
+
+[[timing.port]]
+name = ["accumulate_request_*", "read_request_*"]
+modes = ["func"]
+output_ns = [0.0, 0.699]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.300]
+output_ns = [0.0, 0.479]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "return_*"
+modes = ["shift"]
+input_ns = [0.025, 9.820]
+
+[[timing.port]]
+name = ["accumulate_request_*", "read_request_*"]
+modes = ["shift"]
+output_ns = [0.0, 9.790]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.025, 0.300]
+output_ns = [0.0, 9.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -1,10 +1,13 @@
 include = "signoff/roslyn_hfu.limits.toml"
 design = "design.json"
 
+[vars]
+views = "build/flow"
+
 [files]
-synth = "build/roslyn_hfu/synth.v"
-odb = "build/roslyn_hfu/final.odb"
-gds = "build/roslyn_hfu/final.gds"
+synth = "build/flow/roslyn_hfu/synth/netlist.v"
+odb = "build/flow/roslyn_hfu/final/final.odb"
+gds = "build/flow/roslyn_hfu/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,3 +35,42 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [power]
 workload = "test=workload"
+
+[[macro]]
+name = "hfu_bank"
+lef = "$views/hfu_bank/abstract/hfu_bank.lef"
+gds = "build/flow/hfu_bank/final/final.gds"
+lib = { slow = "$views/hfu_bank/abstract/hfu_bank_SS.lib", typical = "$views/hfu_bank/abstract/hfu_bank_TT.lib", fast = "$views/hfu_bank/abstract/hfu_bank_FF.lib" }
+
+[[macro]]
+name = "hfu_fold"
+lef = "$views/hfu_fold/abstract/hfu_fold.lef"
+gds = "build/flow/hfu_fold/final/final.gds"
+lib = { slow = "$views/hfu_fold/abstract/hfu_fold_SS.lib", typical = "$views/hfu_fold/abstract/hfu_fold_TT.lib", fast = "$views/hfu_fold/abstract/hfu_fold_FF.lib" }
+
+# SHIFT MODE PORT BUDGETS
+# The functional ports keep their functional budgets while the chains shift,
+# so that no path is left unconstrained in either mode.
+[[timing.port]]
+name = "spread_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["noc_in_*", "noc_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -251,6 +251,11 @@ package hfu_tb_pkg;
     int sent;
     bit aborted;
     int parity_flip_index = -1;
+    int gap_min = 0;
+    int gap_max = 0;
+    int pause_index = -1;
+    int pause_cycles = 0;
+    int next_send = 0;
     flit_t pipe_flit[$];                   // in flight towards this node
     int pipe_time[$];
 
@@ -298,7 +303,7 @@ package hfu_tb_pkg;
       flit_t flit;
       if (aborted || sent >= flits.size())
         return;
-      if (now < start_cycle + ready_offset + sent || credits <= sent)
+      if (now < start_cycle + ready_offset + sent || now < next_send || credits <= sent)
         return;
       flit = flits[sent];
       if (sent == parity_flip_index)
@@ -306,6 +311,12 @@ package hfu_tb_pkg;
       pipe_flit.push_back(flit);
       pipe_time.push_back(now + NETWORK_CYCLES);
       sent++;
+
+      // slow sender
+      if (gap_max > 0)
+        next_send = now + 1 + $urandom_range(gap_max, gap_min);
+      if (sent == pause_index)
+        next_send = now + pause_cycles;
     endfunction
 
     function bit finished();

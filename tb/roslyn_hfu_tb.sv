@@ -143,6 +143,7 @@ module roslyn_hfu_tb;
   IntQueue fold_out[3];
   int send_flits[3];
   int receive_flits[3];
+  bit [3:0] read_banks[3];                 // banks that each send walk reads
   int credit_base[3];
   bit [11:0] beat_address[$];
   bit [255:0] beat_data[$];
@@ -167,6 +168,9 @@ module roslyn_hfu_tb;
   int override_phase[$];
   int override_position[$];
   int override_value[$];
+  int slow_gap[3] = '{0, 0, 0};            // largest gap between flits, 0 for full rate
+  int slow_pause_index[3] = '{-1, -1, -1};
+  int slow_pause_cycles = 0;
 
   UpstreamNode upstream[$];
   DownstreamNode downstream[$];
@@ -321,6 +325,10 @@ module roslyn_hfu_tb;
     for (int p = 0; p < 3; p++) begin
       walk(fold_descriptors[2 * p], points);
       send_flits[p] = (points.size() + 3) / 4;
+      read_banks[p] = '0;
+      foreach (points[j])
+        if (coord_index(points[j]) >= 0)
+          read_banks[p][index_bank(coord_index(points[j]))] = 1'b1;
       walk(fold_descriptors[2 * p + 1], points);
       receive_flits[p] = (points.size() + 3) / 4;
       credit_base[p] = base;
@@ -563,6 +571,7 @@ module roslyn_hfu_tb;
   // EDGE ALIGNMENT
   realtime clk_edge_time = -1.0;
   realtime pclk_edge_time = -1.0;
+  realtime reset_change_time = -1.0;       // set by the reset tasks
 
   always @(posedge clk)
     clk_edge_time = $realtime;
@@ -570,13 +579,19 @@ module roslyn_hfu_tb;
   always @(posedge pclk)
     pclk_edge_time = $realtime;
 
+  // With test_mode high the resets bypass their synchronisers, so the
+  // forced outputs may fall together with rst_n or presetn.
+  function automatic bit direct_reset_change();
+    return test_mode && $realtime == reset_change_time;
+  endfunction
+
   always @(spread_ready or noc_out_valid or noc_in_credit_valid or drain_valid)
-    if (monitors_armed && $realtime != clk_edge_time)
+    if (monitors_armed && $realtime != clk_edge_time && !direct_reset_change())
       bench_error($sformatf("core valid or ready changed between clk edges: spread_ready %b noc_out_valid %b noc_in_credit_valid %b drain_valid %b",
                             spread_ready, noc_out_valid, noc_in_credit_valid, drain_valid));
 
   always @(pready or pslverr or prdata)
-    if (monitors_armed && $realtime != pclk_edge_time)
+    if (monitors_armed && $realtime != pclk_edge_time && !direct_reset_change())
       bench_error("APB output changed between pclk edges");
 
   // WATCHDOG
@@ -596,6 +611,7 @@ module roslyn_hfu_tb;
   // Accesses are queued to one driver process. A call is then only a few
   // statements wherever it is inlined, which keeps the build short.
   bit apb_request_write[$];
+  bit apb_request_chain[$];                // setup phase right after the previous access phase
   bit [11:0] apb_request_address[$];
   bit [31:0] apb_request_data[$];
   bit [31:0] apb_reply_data[int];
@@ -603,16 +619,27 @@ module roslyn_hfu_tb;
   int apb_requested = 0;
   int apb_completed = 0;
 
-  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+  function automatic int apb_post(bit write, bit [11:0] address, bit [31:0] wdata, bit chain);
     int ticket;
     ticket = apb_requested;
     apb_requested++;
-    apb_request_write.push_back(write);
+    apb_request_chain.push_back(chain);
     apb_request_address.push_back(address);
     apb_request_data.push_back(wdata);
+    apb_request_write.push_back(write);
+    return ticket;
+  endfunction
+
+  task automatic apb_wait(int ticket, output bit [31:0] rdata, output bit error);
     wait (apb_completed > ticket);
     rdata = apb_reply_data[ticket];
     error = apb_reply_error[ticket];
+  endtask
+
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+    int ticket;
+    ticket = apb_post(write, address, wdata, 1'b0);
+    apb_wait(ticket, rdata, error);
   endtask
 
   // Inputs are driven 1 ns after the pclk edge. Verilator lets a process
@@ -624,33 +651,36 @@ module roslyn_hfu_tb;
     forever begin
       @(posedge pclk);
       if (apb_request_write.size() > 0) begin
-        address = apb_request_address.pop_front();
         #1;
-        psel = 1'b1;
-        penable = 1'b0;
-        pwrite = apb_request_write.pop_front();
-        paddr = address;
-        pwdata = apb_request_data.pop_front();
-        @(posedge pclk);
-        #1;
-        penable = 1'b1;
-        @(posedge pclk);
-        waits = 0;
-        while (!pready && waits < 16) begin
-          waits++;
+        do begin
+          void'(apb_request_chain.pop_front());
+          address = apb_request_address.pop_front();
+          psel = 1'b1;
+          penable = 1'b0;
+          pwrite = apb_request_write.pop_front();
+          paddr = address;
+          pwdata = apb_request_data.pop_front();
           @(posedge pclk);
-        end
-        if (!pready)
-          bench_error($sformatf("APB access to %h never completed", address));
-        else if (waits > 0 && !apb_allow_wait)
-          bench_error($sformatf("APB access to %h took %0d wait states", address, waits));
-        apb_reply_data[apb_completed] = prdata;
-        apb_reply_error[apb_completed] = pslverr;
-        #1;
-        psel = 1'b0;
-        penable = 1'b0;
-        pwrite = 1'b0;
-        apb_completed++;
+          #1;
+          penable = 1'b1;
+          @(posedge pclk);
+          waits = 0;
+          while (!pready && waits < 16) begin
+            waits++;
+            @(posedge pclk);
+          end
+          if (!pready)
+            bench_error($sformatf("APB access to %h never completed", address));
+          else if (waits > 0 && !apb_allow_wait)
+            bench_error($sformatf("APB access to %h took %0d wait states", address, waits));
+          apb_reply_data[apb_completed] = prdata;
+          apb_reply_error[apb_completed] = pslverr;
+          #1;
+          psel = 1'b0;
+          penable = 1'b0;
+          pwrite = 1'b0;
+          apb_completed++;
+        end while (apb_request_chain.size() > 0 && apb_request_chain[0]);
       end
     end
   end
@@ -826,6 +856,19 @@ module roslyn_hfu_tb;
     endcase
   endfunction
 
+  task automatic early_next_fold(int epoch);
+    fork
+      begin
+        while (fold_down[0].received < fold_down[0].total)
+          @(posedge clk);
+        early_downstream(0, epoch);
+        while (fold_down[1].received < fold_down[1].total)
+          @(posedge clk);
+        early_downstream(1, epoch);
+      end
+    join_none
+  endtask
+
   task automatic run_launch(int epoch);
     int lead;
     int planned;
@@ -854,6 +897,12 @@ module roslyn_hfu_tb;
           fold_in[p].set(override_position[i], override_value[i]);
       fold_up[p] = new({"-", names[p], " neighbour"}, p, epoch, planned + skew_up[p], ready_offset[p]);
       fold_up[p].load(fold_in[p]);
+      if (slow_gap[p] > 0) begin
+        fold_up[p].gap_min = 2;
+        fold_up[p].gap_max = slow_gap[p];
+        fold_up[p].pause_index = slow_pause_index[p];
+        fold_up[p].pause_cycles = slow_pause_cycles;
+      end
       if (parity_flip_phase == p)
         fold_up[p].parity_flip_index = parity_flip_index;
       upstream.push_back(fold_up[p]);
@@ -988,6 +1037,18 @@ module roslyn_hfu_tb;
         bench_error($sformatf("%s: %0d phase %0d flits sent, expected %0d", what, node_sent[fold_epoch][p], p, send_flits[p]));
     end
     check_counters(what);
+
+    // Banks read from the start must show the uncontended latency, and a
+    // bank read only in a later phase may have met accumulates.
+    apb_read(READ_LATENCY, status);
+    for (int b = 0; b < 4; b++) begin
+      if (read_banks[0][b] && status[4 * b +: 4] != 7)
+        bench_error($sformatf("%s: READ_LATENCY bank %0d is %0d, expected 7", what, b, status[4 * b +: 4]));
+      if ((read_banks[0][b] | read_banks[1][b] | read_banks[2][b]) == 1'b0 && status[4 * b +: 4] != 0)
+        bench_error($sformatf("%s: READ_LATENCY bank %0d is %0d with no read in the fold", what, b, status[4 * b +: 4]));
+      if (!read_banks[0][b] && (read_banks[1][b] | read_banks[2][b]) && status[4 * b +: 4] == 0)
+        bench_error($sformatf("%s: READ_LATENCY bank %0d is zero", what, b));
+    end
   endtask
 
   // Launch and finish run in their own processes, which keeps one copy of
@@ -1051,24 +1112,28 @@ module roslyn_hfu_tb;
   task automatic core_reset_assert();
     @(posedge clk);
     #(period_ns * ($urandom_range(80, 20) / 100.0));
+    reset_change_time = $realtime;
     rst_n = 1'b0;
   endtask
 
   task automatic core_reset_release();
     @(posedge clk);
     #(period_ns * ($urandom_range(80, 20) / 100.0));
+    reset_change_time = $realtime;
     rst_n = 1'b1;
   endtask
 
   task automatic apb_reset_assert();
     @(posedge pclk);
     #($urandom_range(90, 10) / 10.0);
+    reset_change_time = $realtime;
     presetn = 1'b0;
   endtask
 
   task automatic apb_reset_release();
     @(posedge pclk);
     #($urandom_range(90, 10) / 10.0);
+    reset_change_time = $realtime;
     presetn = 1'b1;
   endtask
 
@@ -1157,6 +1222,9 @@ module roslyn_hfu_tb;
     int accepted_start;
     int rate;
 
+    for (int b = 0; b < 4; b++)
+      conflict_burst(b);
+
     // one bank per stream
     for (int b = 0; b < 4; b++)
       lists[b] = new();
@@ -1227,6 +1295,15 @@ module roslyn_hfu_tb;
   task automatic test_core_reset();
     int hold;
 
+    // one point in every word, so every row of every bank SRAM holds a value
+    spread_hold = 1'b1;
+    for (int w = 0; w < (SHELL_POINTS + 1) / 2; w++)
+      queue_point(w % 4, shell_coordinate[2 * w], random_value());
+    wait_cycles(1);
+    spread_hold = 1'b0;
+    wait_spread_empty(2000);
+    wait_cycles(20);
+
     // reset in mid spread
     spread_gap_percent = 10;
     queue_random_points(1600);
@@ -1269,12 +1346,20 @@ module roslyn_hfu_tb;
     drain_stall_percent = 0;
     check_counters("after the core reset in mid fold");
 
-    // clean fold
+    // two clean folds, the second one's +x and +y receivers starting early
     queue_random_points(400);
     wait_spread_empty(3000);
     set_skews(0, 0, 0, 0, 0, 0);
     launch_fold(0);
+    early_next_fold(1);
     finish_fold(2000, "fold after the core resets");
+    if (next_down[0] == null || next_down[1] == null)
+      bench_error("next fold's receivers were not started during the fold after the resets");
+    queue_random_points(800);
+    wait_spread_empty(3000);
+    set_skews(3, 0, -4, 0, 0, 0);
+    launch_fold(1);
+    finish_fold(2000, "second fold after the core resets");
   endtask
 
   task automatic test_apb_reset();
@@ -1356,6 +1441,44 @@ module roslyn_hfu_tb;
     set_skews(0, 0, 0, 0, 0, 0);
     launch_fold(0);
     finish_fold(2000, "fold after the APB reset");
+
+    // test mode with scan shift off
+    test_mode = 1'b1;
+    wait_cycles(10);
+    apb_write(DESCRIPTORS + 12'h010, 32'h0000_0c63);
+    apb_expect(DESCRIPTORS + 12'h010, 32'h0000_0c63, 32'hffff_ffff, "descriptor in test mode");
+    apb_write(DESCRIPTORS + 12'h010, descriptor_register(descriptors[1], 0));
+    apb_expect(STATUS, 32'h2, 32'h3, "STATUS in test mode");
+    queue_random_points(300);
+    wait_spread_empty(1000);
+    launch_fold(1);
+    finish_fold(2000, "fold in test mode");
+
+    // rst_n acts at the first clk edge, without its synchroniser
+    core_reset_assert();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if (spread_ready != 0)
+      bench_error($sformatf("test mode: spread_ready %b at the first clk edge after rst_n fell", spread_ready));
+    wait_cycles(20);
+    core_reset_release();
+    wait_spread_ready("after a core reset in test mode");
+    first_status_read("after a core reset in test mode");
+
+    // presetn acts directly, so the first access after it has no wait state
+    apb_write(DESCRIPTORS + 12'h020, 32'h0000_0210);
+    apb_reset_assert();
+    repeat (2) @(posedge pclk);
+    apb_reset_release();
+    for (int n = 0; n < 6; n++)
+      descriptors[n] = reset_descriptor(n);
+    apb_expect(DESCRIPTORS + 12'h020, descriptor_register(descriptors[2], 0), 32'hffff_ffff, "first access after presetn in test mode");
+    check_descriptors("descriptors after presetn in test mode");
+    queue_random_points(200);
+    wait_spread_empty(1000);
+    launch_fold(0);
+    finish_fold(2000, "fold after the resets in test mode");
+    test_mode = 1'b0;
   endtask
 
   task automatic test_saturation();
@@ -1416,9 +1539,36 @@ module roslyn_hfu_tb;
     override_value.delete();
   endtask
 
+  task automatic control_then(bit write, bit [11:0] address, bit [31:0] wdata, bit expect_error, string what, output bit [31:0] rdata);
+    int first;
+    int second;
+    bit [31:0] unused;
+    bit error;
+    first = apb_post(1'b1, CONTROL, 32'h4, 1'b0);
+    second = apb_post(write, address, wdata, 1'b1);
+    apb_wait(first, unused, error);
+    if (error)
+      bench_error($sformatf("%s: CONTROL.CLEAR refused", what));
+    apb_wait(second, rdata, error);
+    if (error != expect_error)
+      bench_error($sformatf("%s: access to %h right after a CONTROL write gave PSLVERR %b", what, address, error));
+  endtask
+
   task automatic test_errors();
     flit_t stray;
     IntQueue values;
+    bit [31:0] data;
+
+    // accesses right after a CONTROL command
+    control_then(1'b1, CONTROL, 32'h6, 1'b1, "second CONTROL write", data);
+    apb_expect(CONTROL, 32'h0, 32'h7, "CONTROL.EPOCH after a refused write");
+    control_then(1'b0, STATUS, 32'h0, 1'b0, "STATUS read", data);
+    if (data[1:0] != 2'b00)
+      bench_error($sformatf("STATUS %h right after CONTROL.CLEAR", data));
+    control_then(1'b0, DESCRIPTORS + 12'h034, 32'h0, 1'b0, "descriptor read", data);
+    if (data != descriptor_register(descriptors[3], 1))
+      bench_error($sformatf("DESC3_LOOP_Z read %h right after a CONTROL write", data));
+    control_then(1'b0, COORD_ERRORS, 32'h0, 1'b0, "counter read", data);
 
     // points outside the shell
     spread_hold = 1'b1;
@@ -1533,6 +1683,8 @@ module roslyn_hfu_tb;
     launch_fold(0);
     finish_fold(3000, "late -x neighbour");
     $display("late -x neighbour: fold %0d cycles", last_beat_cycle - fold_start_cycle);
+
+    slow_neighbour_fold();
   endtask
 
   task automatic test_two_folds();
@@ -1542,16 +1694,7 @@ module roslyn_hfu_tb;
     launch_fold(0);
 
     // the next fold's +x and +y receivers start before this fold ends
-    fork
-      begin
-        while (fold_down[0].received < fold_down[0].total)
-          @(posedge clk);
-        early_downstream(0, 1);
-        while (fold_down[1].received < fold_down[1].total)
-          @(posedge clk);
-        early_downstream(1, 1);
-      end
-    join_none
+    early_next_fold(1);
     finish_fold(2000, "first fold");
     if (next_down[0] == null || next_down[1] == null)
       bench_error("next fold's receivers were not started during the first fold");
@@ -1600,6 +1743,44 @@ module roslyn_hfu_tb;
     launch_fold(1);
     finish_fold(2500, "rewritten walks");
 
+    // Small walks of 3, 1 and 2 flits whose sends never read bank 0. Every
+    // received point is final in its phase and spread points go only to
+    // walked points, because an inside point that no receive walk visits
+    // would keep its sum.
+    changed[0] = make_descriptor(16, 3, 6, make_loop(3, 1, -4), make_loop(0, 1, -1), make_loop(2, 1, -3));
+    changed[1] = make_descriptor(0, 3, 6, make_loop(3, 1, -4), make_loop(0, 1, -1), make_loop(2, 1, -3));
+    changed[2] = make_descriptor(3, 16, 5, make_loop(0, 1, -1), make_loop(2, 1, -3), make_loop(0, 1, -1));
+    changed[3] = make_descriptor(3, 0, 5, make_loop(0, 1, -1), make_loop(2, 1, -3), make_loop(0, 1, -1));
+    changed[4] = make_descriptor(3, 4, 16, make_loop(2, 1, -3), make_loop(1, 1, -2), make_loop(0, 1, -1));
+    changed[5] = make_descriptor(3, 4, 0, make_loop(2, 1, -3), make_loop(1, 1, -2), make_loop(0, 1, -1));
+    small_walk_fold(changed, 0, "small walks");
+    if (send_flits[0] != 3 || send_flits[1] != 1 || send_flits[2] != 2 || (read_banks[0] | read_banks[1] | read_banks[2]) != 4'b1110)
+      bench_error("small walks set up");
+
+    // Phase y sends (x 3..15, y 17, z 2, 10 and 18) and receives (y 1,
+    // z 0, 8 and 16) are single points in bank 3. With the phase y flits
+    // already waiting at the phase x barrier, both fold sources fill their
+    // bank 3 queues together. Phase z then clears the receive points at
+    // z 0 and sends those at z 16.
+    changed[2] = make_descriptor(3, 17, 2, make_loop(2, 8, -24), make_loop(0, 1, -1), make_loop(12, 1, -13));
+    changed[3] = make_descriptor(3, 1, 0, make_loop(2, 8, -24), make_loop(0, 1, -1), make_loop(12, 1, -13));
+    changed[4] = make_descriptor(3, 1, 16, make_loop(2, 1, -3), make_loop(0, 1, -1), make_loop(12, 1, -13));
+    changed[5] = make_descriptor(3, 1, 0, make_loop(2, 1, -3), make_loop(0, 1, -1), make_loop(12, 1, -13));
+    set_skews(100, -340, 0, 0, 0, 0);
+    small_walk_fold(changed, 1, "bank 3 contention walks");
+    if (send_flits[1] != 10 || read_banks[1] != 4'b1000)
+      bench_error("bank 3 contention walks set up");
+    set_skews(0, 0, 0, 0, 0, 0);
+
+    // one flit of two points in each of phases x and y
+    changed[0] = make_descriptor(16, 3, 3, make_loop(1, 1, -2), make_loop(0, 1, -1), make_loop(0, 1, -1));
+    changed[1] = make_descriptor(0, 3, 3, make_loop(1, 1, -2), make_loop(0, 1, -1), make_loop(0, 1, -1));
+    changed[2] = make_descriptor(3, 16, 3, make_loop(0, 1, -1), make_loop(1, 1, -2), make_loop(0, 1, -1));
+    changed[3] = make_descriptor(3, 0, 3, make_loop(0, 1, -1), make_loop(1, 1, -2), make_loop(0, 1, -1));
+    changed[4] = make_descriptor(3, 4, 16, make_loop(2, 1, -3), make_loop(1, 1, -2), make_loop(0, 1, -1));
+    changed[5] = make_descriptor(3, 4, 0, make_loop(2, 1, -3), make_loop(1, 1, -2), make_loop(0, 1, -1));
+    small_walk_fold(changed, 0, "two-point walks");
+
     // back to the reset walks
     for (int n = 0; n < 6; n++)
       changed[n] = reset_descriptor(n);
@@ -1607,8 +1788,86 @@ module roslyn_hfu_tb;
     check_descriptors("restored descriptors");
     queue_random_points(1200);
     wait_spread_empty(3000);
-    launch_fold(0);
+    launch_fold(1);
     finish_fold(2000, "restored walks");
+  endtask
+
+  task automatic small_walk_fold(descriptor_t walks[6], int epoch, string what);
+    int points[$];
+    write_descriptors(walks);
+    check_descriptors(what);
+    spread_hold = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      walk(walks[n], points);
+      foreach (points[j])
+        for (int k = 0; k < 2; k++)
+          queue_point((j + k) % 4, points[j], random_value());
+    end
+    wait_cycles(1);
+    spread_hold = 1'b0;
+    wait_spread_empty(1000);
+    launch_fold(epoch);
+    finish_fold(3000, what);
+  endtask
+
+  task automatic conflict_burst(int bank);
+    IntQueue bank_points;
+    int clip_index[4];
+    int burst;
+    bit [31:0] stalls;
+    int low;
+    int high;
+
+    // Four streams into one bank keep a request waiting in every cycle. The
+    // last three points of each stream clip a word of their own in plane
+    // x = 16, and they are still queued when the streams stop.
+    clear_flags();
+    bank_points = new();
+    for (int i = 0; i < 3579; i++)
+      if (index_bank(i) == bank)
+        bank_points.push(shell_coordinate[i]);
+    for (int s = 0; s < 4; s++)
+      clip_index[s] = 3580 + 8 * s + 2 * ((bank - 2) & 3);
+    burst = 2200;
+    spread_hold = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < burst / 4 - 3; k++)
+        queue_point(s, bank_points.at($urandom_range(bank_points.size() - 1)), random_value());
+      for (int k = 0; k < 3; k++)
+        queue_point(s, shell_coordinate[clip_index[s]], 32'h7000_0000);
+    end
+    wait_cycles(1);
+    spread_hold = 1'b0;
+    wait_spread_empty(4000);
+
+    // idle, then the queued points must have been added
+    wait_cycles(300);
+    if (saturated_expected != 4'(1 << bank))
+      bench_error("conflict burst set up");
+    check_counters($sformatf("after the conflict burst into bank %0d", bank));
+    for (int b = 0; b < 4; b++) begin
+      apb_read(STALLS + 12'(4 * b), stalls);
+      $display("bank %0d stall cycles %0d", b, stalls[15:0]);
+      low = b == bank ? burst - 2 : 0;
+      high = b == bank ? burst : 0;
+      if (stalls[15:0] < low || stalls[15:0] > high)
+        bench_error($sformatf("STALLS bank %0d is %0d, expected %0d to %0d", b, stalls[15:0], low, high));
+    end
+  endtask
+
+  task automatic slow_neighbour_fold();
+    // slow -x and -y senders, and an early -z sender whose flits wait in
+    // their slots for the phase y barrier
+    queue_random_points(1200);
+    wait_spread_empty(3000);
+    slow_gap = '{9, 9, 0};
+    slow_pause_index = '{90, 100, -1};
+    slow_pause_cycles = 300;
+    set_skews(0, 0, -300, 0, 0, 0);
+    launch_fold(1);
+    finish_fold(8000, "slow neighbours");
+    slow_gap = '{0, 0, 0};
+    slow_pause_index = '{-1, -1, -1};
   endtask
 
   // MAIN
