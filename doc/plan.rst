@@ -367,3 +367,48 @@ Scan
 ~~~~
 
 There are eight chains at the top. Chain i runs from ``scan_in[i]`` through the top's own segment i, then segment i of ``u_bank0`` to ``u_bank3`` and of ``u_fold``, to ``scan_out[i]``. Each partition balances its own eight segments, so the chains stay within 10% of each other. The ``pclk`` flip-flops sit at the end of chain 7 behind a lockup latch. The flip-flops of the reset and data synchronisers stay out of the chains. Flip-flops are swapped to ``SDFH`` by an odb script and stitched by placement. ``test_mode`` passes ``rst_n`` and ``presetn`` straight to the logic, so that reset is controllable during test.
+
+Floorplan
+---------
+
+The die is 281.664 x 200.880 um (1.40:1), sized from 52% starting utilisation of the synthesised cells and SRAMs of all levels. The fold partition spans the north edge, and the four bank copies fill the rest in two rows, mirrored so that each copy's request and return pins face the central cross of channels:
+
+=========  ===========  =========
+instance   orientation  position
+=========  ===========  =========
+u_fold     R0           north
+u_bank0    R0           west, upper row
+u_bank1    MY           east, upper row
+u_bank2    MX           west, lower row
+u_bank3    R180         east, lower row
+=========  ===========  =========
+
+The channels between partitions are 11.664 um wide, under the specification's 12 um. The top's own logic sits in the channels and in margins of 8.64 um at the west and east edges, which carry the spread and drain wiring. The spread mappers therefore lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
+
+A bank partition is 125.280 x 62.640 um at 52% utilisation, twice as wide as high so that the top comes out at 1.4:1. Its five SRAMs stand upright side by side along the edge away from the crossbar, each with a 6 um pin-access gap on its pin side (west in the R0 copy) and a 1 um halo. The pipeline fills the rest, between the SRAMs and the request pins. The fold strip is 262.224 x 47.520 um, as wide as the two bank columns and their channel, with its four SRAMs in the middle of the north edge under the network pins, the drain pins east and the crossbar pins south. Partitions route on M1 to M6.
+
+Port budgets
+------------
+
+Every partition input comes from a top register and every partition output leaves a partition register. The budgets split the cycle of 909 ps, less 30 ps of setup uncertainty, between the two sides:
+
+=====================================  ==========  =======  ===========================================
+path                                   inside      outside  reason
+=====================================  ==========  =======  ===========================================
+top register to any partition input    579 ps      300 ps   the top register sits in the channel beside
+                                                            the pins, about 150 um of wire at most
+fold request to top mapper register    180 ps      699 ps   the mapper's shell index takes most of the
+                                                            cycle
+other partition outputs to a top       400 ps      479 ps   the top register sits beside the pins, behind
+register (flits, credits, drain,                            at most one gate
+status, bank credits and flags)
+bank return to fold return register    bank 180,   549 ps   the wire crosses the die from the far bank
+                                       fold 150
+=====================================  ==========  =======  ===========================================
+
+Bank outputs keep 180 ps, because a scan flip-flop, its QN inverter and the port buffer take about 160 ps. The minimum input delay of 25 ps is a scan flip-flop's clock-to-output at the fast corner. The partition configurations hold these budgets as their port limits.
+
+Power grid
+----------
+
+There is one supply pair, VDD and VSS. Partitions have rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and their M6 straps are the block pins. The SRAMs' horizontal M4 supply bars are crossed by the M5 straps. The top repeats the partition grid in the channels and adds M7 straps at 21.6 um, which join the partitions' M6 straps, and M8 and M9 straps at 25 um. The chip's bumps feed M9 at a 50 um pitch or closer, with pad-width feeds. The specification's 3% static drop is shared as 2.2% for the top grid and 0.8% within each partition, because the drops add.

@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is setup at the SS corner in mode func, 5% OCV, ideal clocks and placement parasitics unless the stage says otherwise. Hold, global-route overflow and DRC are not measured before routing. Area is the standard-cell area as placed, SRAMs and partitions left out.
+
+=====================  ==========  =========  ========  =========  ========  ========  =====  ==========
+run                    level       stage      WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)
+=====================  ==========  =========  ========  =========  ========  ========  =====  ==========
+first-synthesis        all         synthesis  not run   not run    not run   not run   --     see record
+first-placement        hfu_bank    placement  -113      not kept   not run   not run   --     not kept
+first-placement        hfu_bank    placement  0.0       0.0        not run   not run   --     1,585
+first-placement        hfu_fold    placement  -57.5     -394.5     not run   not run   --     not kept
+depth-14-placement     hfu_bank    placement  0.0       0.0        not run   not run   --     2,492
+depth-14-placement     hfu_fold    placement  -55.3     -669.6     not run   not run   --     5,325
+fold-budget            hfu_fold    placement  -4.4      -16.8      not run   not run   --     5,325
+fold-budget            roslyn_hfu  placement  0.0       0.0        not run   not run   --     2,528
+=====================  ==========  =========  ========  =========  ========  ========  =====  ==========
+
+Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget).
