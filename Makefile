@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
-.PHONY: all model ci synth floorplan place abstract check ci-flow clean FORCE
+.PHONY: all model ci synth floorplan place abstract cts route final check ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: top-place
@@ -50,6 +50,11 @@ $(BUILD)/lib/done: $(BUILD)/lib/inputs.sha
 	done
 	touch $@
 
+# PARTITION VIEWS
+# The top reads a partition's final views once its final stage is done, and
+# the abstract of its placed database before that.
+view_stage = $(if $(wildcard $(BUILD)/$(1)/final/done),final,abstract)
+
 # STAGES
 # Each stage reruns when the content of its inputs changes: the stamp
 # inputs.sha is rewritten only then, and it includes the previous stage's.
@@ -72,9 +77,9 @@ $(BUILD)/$(1)/synth/done: $(BUILD)/$(1)/synth/inputs.sha
 	grep -m1 -i "cells" $(BUILD)/$(1)/synth/stat.txt
 	touch $$@
 
-$(BUILD)/$(1)/scan/inputs.sha: FORCE $(BUILD)/$(1)/synth/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/abstract/done)
+$(BUILD)/$(1)/scan/inputs.sha: FORCE $(BUILD)/$(1)/synth/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/$(call view_stage,$(p))/done)
 	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/scan.tcl $(BUILD)/$(1)/synth/inputs.sha \
-	  $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/abstract/inputs.sha)
+	  $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/$(call view_stage,$(p))/inputs.sha)
 
 $(BUILD)/$(1)/scan/done: $(BUILD)/$(1)/scan/inputs.sha
 	$(call run_openroad,$(1),scan)
@@ -103,7 +108,7 @@ $(BUILD)/$(1)/place/inputs.sha: FORCE $(BUILD)/$(1)/pdn/done
 $(BUILD)/$(1)/place/done: $(BUILD)/$(1)/place/inputs.sha
 	$(call run_openroad,$(1),place)
 	cd $(BUILD)/$(1)/place && $(KLAYOUT) -zz -rd layout=placed.def -rd image=placed.png \
-	  -rd extra_lefs="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/abstract/$(p).lef))" \
+	  -rd extra_lefs="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/$(call view_stage,$(p))/$(p).lef))" \
 	  -r $(abspath flow/image.py) > image.log 2>&1 || { tail image.log; exit 1; }
 	cat $(BUILD)/$(1)/place/timing.txt
 	touch $$@
@@ -120,17 +125,60 @@ $(BUILD)/$(1)/abstract/done: $(BUILD)/$(1)/abstract/inputs.sha
 	done
 	touch $$@
 
+$(BUILD)/$(1)/cts/inputs.sha: FORCE $(BUILD)/$(1)/place/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/summary.tcl flow/cts.tcl \
+	  constraints/$(1).sdc $(BUILD)/$(1)/place/inputs.sha
+
+$(BUILD)/$(1)/cts/done: $(BUILD)/$(1)/cts/inputs.sha
+	$(call run_openroad,$(1),cts)
+	cat $(BUILD)/$(1)/cts/timing.txt
+	touch $$@
+
+$(BUILD)/$(1)/route/inputs.sha: FORCE $(BUILD)/$(1)/cts/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/summary.tcl flow/route.tcl \
+	  constraints/$(1).sdc $(BUILD)/$(1)/cts/inputs.sha
+
+$(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
+	$(call run_openroad,$(1),route)
+	cat $(BUILD)/$(1)/route/timing.txt
+	touch $$@
+
+# The GDS takes the partitions' own streams at the top. A fakeregfile has no
+# layout, so its cells may stay empty. The views are written one corner a
+# session, so that no corner's arcs leak into another's.
+$(BUILD)/$(1)/final/inputs.sha: FORCE $(BUILD)/$(1)/route/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/done)
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/summary.tcl flow/final.tcl flow/gds.py flow/views.tcl \
+	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/inputs.sha)
+
+$(BUILD)/$(1)/final/done: $(BUILD)/$(1)/final/inputs.sha
+	$(call run_openroad,$(1),final)
+	cd $(BUILD)/$(1)/final && $(KLAYOUT) -zz -rd design=$(1) -rd layout=final.def -rd stream=final.gds \
+	  -rd partition_lefs="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/final/$(p).lef))" \
+	  -rd partition_streams="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/final/final.gds))" \
+	  -rd allow_empty="fakeregfile_.*" -r $(abspath flow/gds.py) > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	$(if $($(1)_PARTITIONS),,cd $(BUILD)/$(1)/final && for corner in SS TT FF; do \
+	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) CORNER=$$$$corner \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log views_$$$$corner.log \
+	    $(abspath flow/views.tcl) > /dev/null || { tail -20 views_$$$$corner.log; exit 1; }; \
+	done)
+	cat $(BUILD)/$(1)/final/timing.txt
+	touch $$@
+
 $($(1)_SHORT)-check: $(BUILD)/$(1)/place/done
 	LEVEL=$(1) DB=$(BUILD)/$(1)/place/placed.odb \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 .PHONY: $($(1)_SHORT)-check $($(1)_SHORT)-synth $($(1)_SHORT)-scan $($(1)_SHORT)-floorplan $($(1)_SHORT)-pdn $($(1)_SHORT)-place $($(1)_SHORT)-abstract
+.PHONY: $($(1)_SHORT)-cts $($(1)_SHORT)-route $($(1)_SHORT)-final
 $($(1)_SHORT)-synth: $(BUILD)/$(1)/synth/done
 $($(1)_SHORT)-scan: $(BUILD)/$(1)/scan/done
 $($(1)_SHORT)-floorplan: $(BUILD)/$(1)/floorplan/done
 $($(1)_SHORT)-pdn: $(BUILD)/$(1)/pdn/done
 $($(1)_SHORT)-place: $(BUILD)/$(1)/place/done
 $($(1)_SHORT)-abstract: $(BUILD)/$(1)/abstract/done
+$($(1)_SHORT)-cts: $(BUILD)/$(1)/cts/done
+$($(1)_SHORT)-route: $(BUILD)/$(1)/route/done
+$($(1)_SHORT)-final: $(BUILD)/$(1)/final/done
 endef
 
 $(foreach level,hfu_bank hfu_fold roslyn_hfu,$(eval $(call level_rules,$(level))))
@@ -139,6 +187,9 @@ synth: bank-synth fold-synth top-synth
 floorplan: bank-floorplan fold-floorplan top-floorplan
 place: bank-place fold-place top-place
 abstract: bank-abstract fold-abstract
+cts: bank-cts fold-cts top-cts
+route: bank-route fold-route top-route
+final: bank-final fold-final top-final
 check: bank-check fold-check top-check
 
 # CI

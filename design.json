@@ -87,7 +87,9 @@
  "model": "model/hfu_model.py",
  "macros": [
   "fakeregfile_128x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "hfu_bank",
+  "hfu_fold"
  ],
  "platform": "asap7",
  "flow": {

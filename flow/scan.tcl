@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 foreach partition $partitions {
-  read_lef $::env(BUILD_DIR)/$partition/abstract/$partition.lef
+  read_lef [partition_view $partition $partition.lef]
 }
 read_verilog $level_dir/synth/netlist.v
 link_design $top
