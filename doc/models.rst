@@ -132,12 +132,12 @@ The specification's Resets section says that every node is flushed before the ne
 #. Fold 1 completes on the neighbour, which starts fold 2 (epoch 0) while the receiver is still in fold 1. The neighbour spends the stale credit and sends phase x flit 0 of fold 2.
 #. The receiver is still in epoch 1 and drops the flit. In fold 2 the first phase x flit that it sees is flit 1, so four points are lost, and the neighbour is one credit ahead of the receiver for the rest of the fold. Depending on the interleaving, the model reports either the flit out of walk order or a later flit that has no credit.
 
-The count of the other epoch cannot simply be dropped while busy, because a neighbour that starts the next fold early grants exactly such credits. We propose to define the flush in the Resets section and the integration notes: after an aborted fold, every node's core is held in reset until no flit or credit of that fold can still be in the network (longer than the network's worst-case delivery time after the last node entered reset), and no node starts until every node has left reset. Credits that arrive during reset are already dropped. The model restarts only with an empty network and passes. A bench run should repeat the trace: core reset of one node with credits in flight, then two clean folds with exact sums and credit counts.
+The count of the other epoch cannot simply be dropped while busy, because a neighbour that starts the next fold early grants exactly such credits. The specification's Resets section and the integration notes now define the flush: after an aborted fold, every node's core is held in reset until no flit or credit of that fold can still be in the network (longer than the network's worst-case delivery time after the last node entered reset), and no node starts until every node has left reset. Credits that arrive during reset are already dropped. The model restarts only with an empty network and passes. The bench run ``core_reset`` repeats the trace: a core reset of this node with credits in flight, then two clean folds with exact sums.
 
 Barrier condition
 ~~~~~~~~~~~~~~~~~
 
-Our first version passed the barrier when every phase p flit had arrived and no accumulate was in flight, and it failed at once: received flits still waiting in their slots had not been issued yet. The specification's quiet-flag rule (accumulate request register empty for three cycles, then the accumulate quiet flag) has the same gap whenever a received flit waits in its slot while the request register is empty. We propose that the Barrier section require the slot read pointer to be past the last credit of phase p, together with the quiet-flag rule.
+Our first version passed the barrier when every phase p flit had arrived and no accumulate was in flight, and it failed at once: received flits still waiting in their slots had not been issued yet. The specification's quiet-flag rule (accumulate request register empty for three cycles, then the accumulate quiet flag) has the same gap whenever a received flit waits in its slot while the request register is empty. The specification therefore requires every phase p flit to have been read from its slot, together with the quiet-flag rule.
 
 Forwarding in the bank pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +148,7 @@ The specification forwards "from every later stage into the add stage". When an 
 #. Cycle 3: a fold read of word 0, half 0, is granted. At the end of the cycle the accumulate writes 1 and the read's SRAM access returns the old 0.
 #. Cycle 5: the read adds zero to 0 and returns 0 instead of 1.
 
-The model forwards the return stage's word into the read stage, which catches the operation two ahead, and again into the add stage, which catches the operation one ahead. Both paths start at a register, not at the adder. The forwarded value must be the written word, with the cleared halves zero. Variant 2 forwards the returned sum instead: a final accumulate of +1 on both halves of word 0 returns (1, 1) and writes (0, 0), and a second one two cycles later starts from (1, 1) and returns 2 on each half instead of 1. We propose that the Bank partition section state both forwarding paths and the forwarded value. Both cases become bench tests (an operation on one word every cycle and every other cycle, with final accumulates and read clears between them).
+The model forwards the return stage's word into the read stage, which catches the operation two ahead, and again into the add stage, which catches the operation one ahead. Both paths start at a register, not at the adder. The forwarded value must be the written word, with the cleared halves zero. Variant 2 forwards the returned sum instead: a final accumulate of +1 on both halves of word 0 returns (1, 1) and writes (0, 0), and a second one two cycles later starts from (1, 1) and returns 2 on each half instead of 1. The Bank partition section of the specification now states both forwarding paths and the forwarded value. The bench run ``same_address`` covers operations on one word every cycle from the spread ports. A final accumulate followed two cycles later by a read-clear of the same half cannot be set up from the ports, because the barrier separates them, so that case rests on the model.
 
 Other decisions
 ~~~~~~~~~~~~~~~

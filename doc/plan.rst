@@ -191,7 +191,7 @@ Fold partition
 
 The fold partition holds the phase controller, the six walkers with their request cutting, the flit packer and unpacker, the credit counters and grant logic, the barrier and the drain packer. Four ``fakeregfile_64x64`` behind wrappers stage flits. Two form the 64-slot inbound FIFO (128 bits wide) and two the 64-flit outbound FIFO. Headers stay in flip-flops.
 
-The partition issues two request streams to the top, accumulates and send reads, each carrying a 4-bit tag. Up to 16 requests of each source can be outstanding. Returns come back on one stream per bank, each in order and marked with its source and tag. A reorder buffer for each source, indexed by tag, restores walk order.
+The partition issues two request streams to the top, accumulates and send reads, each carrying a 4-bit tag. Up to 10 requests of each source can be outstanding, because a tag lives about 10 cycles from issue to release. Returns come back on one stream per bank, each in order and marked with its source and tag. A reorder buffer for each source, indexed by tag, restores walk order.
 
 Partition boundary
 ------------------
