@@ -53,6 +53,7 @@ step bank_flow make ci-flow NUM_CORES=8
 step bank_floorplan env LEVEL=hfu_bank DB=build/flow/hfu_bank/place/placed.odb openroad -no_splash -no_init -exit -threads 4 scripts/check_floorplan.tcl
 step floorplan_check_rejects rejects_flipped_sram
 step bank_scan_flush scripts/scan_flush.sh hfu_bank build/flow/hfu_bank/place/placed.v
+step bank_vt_share env DB=build/flow/hfu_bank/place/placed.odb openroad -no_splash -no_init -exit -threads 4 scripts/vt_share.tcl
 step synth make fold-synth top-synth NUM_CORES=8
 step bank_early signoff_step build/ci/bank_early.log run signoff/hfu_bank.toml --early build/flow/hfu_bank/place/placed.odb --out build/signoff/hfu_bank.early
 step fold_early signoff_step build/ci/fold_early.log run signoff/hfu_fold.toml --early build/flow/hfu_fold/synth/netlist.v --out build/signoff/hfu_fold.early
