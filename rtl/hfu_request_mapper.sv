@@ -4,6 +4,7 @@ module hfu_request_mapper #(
 ) (
   input  logic          clk,
   input  logic          reset,
+  input  logic          reset_pin_n,       // raw rst_n, for the shape check only
   input  logic          accept_enable,     // every bank out of its clear pass
   input  logic          request_valid,
   output logic          request_ready,     // flop
@@ -211,8 +212,10 @@ module hfu_request_mapper #(
 
   // REQUEST SHAPE
   // A request must stay within two words of the shell, or its parts would need a third bank.
+  // The check waits for the reset pin, because every register is arbitrary until the
+  // synchronised reset has reached it.
   always_ff @(posedge clk) begin
-    if (!reset && request_fire) begin
+    if (reset_pin_n && !reset && request_fire) begin
       assert (in_shell && request_count != 3'd0 && {1'b0, request_count} + {3'd0, index[0]} <= 4'd4);
     end
   end

@@ -332,6 +332,7 @@ module roslyn_hfu (
   hfu_request_mapper #(.READ_SOURCE(1'b0)) u_accumulate_mapper (
     .clk(clk),
     .reset(core_reset),
+    .reset_pin_n(rst_n),
     .accept_enable(ports_enabled),
     .request_valid(accumulate_request_valid),
     .request_ready(accumulate_request_ready),
@@ -354,6 +355,7 @@ module roslyn_hfu (
   hfu_request_mapper #(.READ_SOURCE(1'b1)) u_read_mapper (
     .clk(clk),
     .reset(core_reset),
+    .reset_pin_n(rst_n),
     .accept_enable(ports_enabled),
     .request_valid(read_request_valid),
     .request_ready(read_request_ready),
