@@ -126,7 +126,7 @@ $(BUILD)/$(1)/abstract/done: $(BUILD)/$(1)/abstract/inputs.sha
 	touch $$@
 
 $(BUILD)/$(1)/cts/inputs.sha: FORCE $(BUILD)/$(1)/place/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/summary.tcl flow/cts.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/cts.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/place/inputs.sha
 
 $(BUILD)/$(1)/cts/done: $(BUILD)/$(1)/cts/inputs.sha
@@ -135,7 +135,7 @@ $(BUILD)/$(1)/cts/done: $(BUILD)/$(1)/cts/inputs.sha
 	touch $$@
 
 $(BUILD)/$(1)/route/inputs.sha: FORCE $(BUILD)/$(1)/cts/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/summary.tcl flow/route.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/route.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/cts/inputs.sha
 
 $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
@@ -147,7 +147,7 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
 # layout, so its cells may stay empty. The views are written one corner a
 # session, so that no corner's arcs leak into another's.
 $(BUILD)/$(1)/final/inputs.sha: FORCE $(BUILD)/$(1)/route/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/done)
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/summary.tcl flow/final.tcl flow/gds.py flow/views.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/final.tcl flow/gds.py flow/views.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/inputs.sha)
 
 $(BUILD)/$(1)/final/done: $(BUILD)/$(1)/final/inputs.sha

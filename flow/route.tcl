@@ -1,0 +1,82 @@
+set analysis_corners {SS FF}
+source [file dirname [info script]]/open.tcl
+source $flow_dir/timing.tcl
+file delete -force $stage_dir/timing.txt
+read_db $level_dir/cts/cts.odb
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
+release_scan_enable
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+allow_hold_cells
+set_thread_count $threads
+
+# GLOBAL ROUTE
+# M1 serves pin access only, and the detailed router keeps to these
+# layers. Overflow stops the stage: the congested gcells are in
+# congestion.rpt and the usage by layer at the end of run.log.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
+  write_db $stage_dir/global_failed.odb
+  error "global routing left overflow, see congestion.rpt: $message"
+}
+estimate_parasitics -global_routing
+write_summary global
+
+# REPAIR AT GLOBAL ROUTE
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_summary repaired
+write_db $stage_dir/global.odb
+
+# Detailed routing takes most of the stage and rarely recovers more than a
+# few tens of picoseconds, so it starts only when setup is nearly met.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_scene SS max]]
+if {$setup_worst < -30.0} {
+  error [format "setup at global route is %.1f ps, too far short to route; see paths_repaired.txt" $setup_worst]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so this only confirms that
+# nothing is found; there is nothing to repair.
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# DATABASE
+# Written ahead of extraction, which drops the router's patches.
+write_db $stage_dir/route.odb
+write_def $stage_dir/route.def
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/route.spef
+foreach corner $analysis_corners {
+  read_spef -corner $corner $stage_dir/route.spef
+}
+write_summary routed
+set report [open $stage_dir/timing.txt a]
+puts $report "$level routed: $violations router violations"
+close $report
+report_design_area
+
+if {$violations > 0} {
+  error "detailed routing left $violations violations, see drc.rpt"
+}
