@@ -8,7 +8,7 @@ The top as placed: the fold strip along the north edge, the four mirrored bank p
 
 ## Status
 
-The design is not signed off. Every level is placed on its floorplan at 0.909 ns. Clock trees, routing, GDS and the full sign-off run are the next stage. The figures below come from commit fff3bb6.
+The design is not signed off. Every level is placed on its floorplan at 0.909 ns. The bank partition has its clock tree and global route with setup and hold met (runs/first-route.rst); the fold partition misses setup by 157.5 ps after its clock tree, on clock gate enables fed straight from the bank returns. Detailed routing, GDS and the full sign-off run are the next stage. The figures below come from commit fff3bb6, the route figures from 4b9c729.
 
 | target (specification) | measured | from |
 | --- | --- | --- |
@@ -17,7 +17,7 @@ The design is not signed off. Every level is placed on its floorplan at 0.909 ns
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
 | setup at SS with OCV, each level (placement, ideal clocks) | bank 0.0, fold -4.4, top 0.0 ps WNS | runs/fold-budget.rst |
-| setup and hold at SS and FF, flat and per partition | not measured yet | |
+| setup and hold at SS and FF, flat and per partition | bank at global route: setup +5.1 ps, FF hold +10.0 ps; fold -157.5 ps setup | runs/first-route.rst |
 | SLVT at most 25% of cells | bank 3.7%, fold 6.9%, top 4.4% as placed | runs/first-placement.rst |
 | idle standard-cell power at most 15% of full load | not measured yet | |
 | static IR drop within 3% (2.2% top, 0.8% partition) | not measured yet | |
@@ -26,7 +26,7 @@ The design is not signed off. Every level is placed on its floorplan at 0.909 ns
 
 Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 36,886, top 15,018, 108,916 in all. The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons.
 
-`signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level.
+`signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level. Gate simulation passes on the synthesised bank and fold netlists from random starts. The scan shift simulation (`scripts/scan_flush.sh`) passes through all eight chains at every level, and `scripts/vt_share.tcl` holds the SLVT share.
 
 ## Building and testing
 
