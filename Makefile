@@ -113,9 +113,9 @@ $(BUILD)/$(1)/place/done: $(BUILD)/$(1)/place/inputs.sha
 	cat $(BUILD)/$(1)/place/timing.txt
 	touch $$@
 
-$(BUILD)/$(1)/abstract/inputs.sha: FORCE $(BUILD)/$(1)/place/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl Makefile \
-	  constraints/$(1).sdc $(BUILD)/$(1)/place/inputs.sha
+$(BUILD)/$(1)/abstract/inputs.sha: FORCE $(BUILD)/$(1)/cts/done
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl \
+	  constraints/$(1).sdc $(BUILD)/$(1)/cts/inputs.sha
 
 $(BUILD)/$(1)/abstract/done: $(BUILD)/$(1)/abstract/inputs.sha
 	cd $(BUILD)/$(1)/abstract && for corner in SS TT FF; do \
@@ -147,7 +147,7 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
 # layout, so its cells may stay empty. The views are written one corner a
 # session, so that no corner's arcs leak into another's.
 $(BUILD)/$(1)/final/inputs.sha: FORCE $(BUILD)/$(1)/route/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/done)
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/final.tcl flow/gds.py flow/views.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/final.tcl flow/gds.py flow/views.tcl flow/sdc.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/inputs.sha)
 
 $(BUILD)/$(1)/final/done: $(BUILD)/$(1)/final/inputs.sha
@@ -156,11 +156,16 @@ $(BUILD)/$(1)/final/done: $(BUILD)/$(1)/final/inputs.sha
 	  -rd partition_lefs="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/final/$(p).lef))" \
 	  -rd partition_streams="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/final/final.gds))" \
 	  -rd allow_empty="fakeregfile_.*" -r $(abspath flow/gds.py) > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	$(if $($(1)_PARTITIONS),,cd $(BUILD)/$(1)/final && for corner in SS TT FF; do \
+	cd $(BUILD)/$(1)/final && for corner in SS TT FF; do \
 	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) CORNER=$$$$corner \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log views_$$$$corner.log \
 	    $(abspath flow/views.tcl) > /dev/null || { tail -20 views_$$$$corner.log; exit 1; }; \
-	done)
+	done
+	cd $(BUILD)/$(1)/final && for mode in func shift; do \
+	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) MODE=$$$$mode \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log sdc_$$$$mode.log \
+	    $(abspath flow/sdc.tcl) > /dev/null || { tail -20 sdc_$$$$mode.log; exit 1; }; \
+	done
 	cat $(BUILD)/$(1)/final/timing.txt
 	touch $$@
 
@@ -191,6 +196,40 @@ cts: bank-cts fold-cts top-cts
 route: bank-route fold-route top-route
 final: bank-final fold-final top-final
 check: bank-check fold-check top-check
+
+# HAND-OFF VIEWS
+# Each level's GDS, netlist, SPEF and resolved SDC for both modes, the LEF
+# and one Liberty file a corner, and the unit's netlist flattened.
+HANDOFF := build/handoff
+LEVELS := hfu_bank hfu_fold roslyn_hfu
+
+.PHONY: handoff signoff flat-timing idle-power
+handoff: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level && cd $(BUILD)/$$level/final && \
+	  cp final.gds ../../../handoff/$$level/$$level.gds && \
+	  cp final.v ../../../handoff/$$level/$$level.v && \
+	  cp final.spef ../../../handoff/$$level/$$level.spef && \
+	  cp $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $${level}_func.sdc $${level}_shift.sdc \
+	    ../../../handoff/$$level/ && cd - > /dev/null || exit 1; \
+	done
+	$(YOSYS) -q -l $(HANDOFF)/flatten.log -p "read_liberty -lib $(BUILD)/lib/*_TT_*.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib; \
+	  read_verilog $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.v); \
+	  hierarchy -check -top roslyn_hfu; flatten; write_verilog -noattr $(HANDOFF)/roslyn_hfu_flat.v"
+	ls $(HANDOFF)/*
+
+# SIGN-OFF
+# Every level to GDS, then signoff on each level and the project's own
+# checks. It takes hours and runs outside CI.
+signoff: final
+	scripts/signoff_all.sh
+
+flat-timing:
+	scripts/flat_timing.sh
+
+idle-power:
+	scripts/idle_power.sh
 
 # CI
 # The bank partition through placement, then the checks on its placed database.

@@ -27,14 +27,10 @@ set_wire_rc -clock -layer M5
 # A partition's root gate, its enable flop and the inverter behind the
 # flop's QN stand together inside the core at the clock pin, so that the
 # enable path stays short and the whole gated tree starts at the entry.
-set clock_port [$block findBTerm clk]
-set root_gate ""
-foreach iterm [[$clock_port getNet] getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    set root_gate [$iterm getInst]
-  }
-}
-if {$root_gate != ""} {
+# The top has no root gate of its own.
+set root_gate [$block findInst u_root_gate.u_icg]
+if {$root_gate != "NULL"} {
+  set clock_port [$block findBTerm clk]
   set group [list $root_gate]
   set inst $root_gate
   set input ENA

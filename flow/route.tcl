@@ -17,7 +17,12 @@ set_thread_count $threads
 # layers. Overflow stops the stage: the congested gcells are in
 # congestion.rpt and the usage by layer at the end of run.log.
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+# The first detailed route of the bank left most of its 5,910 violations
+# on M2 (eolKeepOut 1,506, recheck 964, shorts 503) and took 35 minutes a
+# pass, so M2 keeps half its capacity for pin access and M3 a third.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
   write_db $stage_dir/global_failed.odb
   error "global routing left overflow, see congestion.rpt: $message"
@@ -43,14 +48,20 @@ estimate_parasitics -global_routing
 write_summary repaired
 write_db $stage_dir/global.odb
 
-# Detailed routing takes most of the stage and rarely recovers more than a
-# few tens of picoseconds, so it starts only when setup is nearly met.
+# Detailed routing rarely recovers more than a few tens of picoseconds. A
+# level that is further short is still routed, so that every level reaches
+# GDS and sign-off, and the miss is written beside the figures.
 set setup_worst [sta::time_sta_ui [sta::worst_slack_scene SS max]]
 if {$setup_worst < -30.0} {
-  error [format "setup at global route is %.1f ps, too far short to route; see paths_repaired.txt" $setup_worst]
+  set report [open $stage_dir/timing.txt a]
+  puts $report [format "%s: setup at global route is %.1f ps, routed short; see paths_repaired.txt" $level $setup_worst]
+  close $report
 }
 
 # DETAILED ROUTE
+# Detailed routing runs on eight threads at every level, pinned so that a
+# run repeats.
+set_thread_count 8
 detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

@@ -76,14 +76,14 @@ module hfu_fold (
     end
   end
 
+  // The payload is loaded every cycle, without an enable: return_valid
+  // arrives late in the cycle (the bank's output budget), too late for the
+  // enable of a clock gate, and every reader qualifies the payload with
+  // returned_valid.
   always_ff @(posedge fold_clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (return_valid[b]) begin
-        returned_source[b] <= return_source[b];
-        returned_tag[5 * b +: 5] <= return_tag[5 * b +: 5];
-        returned_data[64 * b +: 64] <= return_data[64 * b +: 64];
-      end
-    end
+    returned_source <= return_source;
+    returned_tag    <= return_tag;
+    returned_data   <= return_data;
   end
 
   // DESCRIPTORS

@@ -3,23 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 jobs=${CI_JOBS:-12}
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "--- $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 # A signoff run passes when its verdict line says PARTIAL or PASS.
 signoff_step() {
@@ -59,8 +43,4 @@ step bank_early signoff_step build/ci/bank_early.log run signoff/hfu_bank.toml -
 step fold_early signoff_step build/ci/fold_early.log run signoff/hfu_fold.toml --early build/flow/hfu_fold/synth/netlist.v --out build/signoff/hfu_fold.early
 step top_early signoff_step build/ci/top_early.log run signoff/roslyn_hfu.toml --early build/flow/roslyn_hfu/synth/netlist.v --out build/signoff/roslyn_hfu.early
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary

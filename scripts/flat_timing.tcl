@@ -1,0 +1,408 @@
+set root [file normalize [file dirname [info script]]/..]
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+source $root/flow/common.tcl
+
+# CORNER AND REPORT
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set output_dir $root/build/flat_timing
+if {[info exists ::env(FLAT_OUT)]} {
+  set output_dir [file normalize $::env(FLAT_OUT)]
+}
+set corner_dir $output_dir/$corner
+file mkdir $corner_dir
+set report [open $corner_dir/report.txt w]
+
+proc fail {message} {
+  global report corner
+  puts "FLAT TIMING FAILED at $corner: $message"
+  puts $report "FLAT TIMING FAILED at $corner: $message"
+  close $report
+  exit 1
+}
+
+proc say {line} {
+  global report
+  puts $line
+  puts $report $line
+}
+
+if {$corner ni {SS FF}} {
+  fail "corner $corner is not SS or FF"
+}
+set checks [dict get {SS {setup hold} FF {hold}} $corner]
+set failures {}
+
+# INPUTS
+# Each level is read from its sign-off run's layout and parasitics once they
+# exist, else from the flow's final stage, which counts only once it is done.
+# The sign-off run extracts one SPEF a corner.
+set top roslyn_hfu
+set partition_names {hfu_bank hfu_fold}
+say "Flat timing of $top at $corner, mode func"
+say ""
+say [format "%-11s %-8s %s" level source files]
+foreach level [concat $top $partition_names] {
+  set key [string toupper $level]
+  set signoff_dir $root/build/signoff/$level
+  if {[file exists $signoff_dir/layout/final.v] && [file exists $signoff_dir/parasitics/$corner.spef]} {
+    set origin($level) signoff
+    set netlist($level) $signoff_dir/layout/final.v
+    set spef($level) $signoff_dir/parasitics/$corner.spef
+  } else {
+    set origin($level) flow
+    set netlist($level) $root/build/flow/$level/final/final.v
+    set spef($level) $root/build/flow/$level/final/final.spef
+  }
+  if {[info exists ::env(${key}_NETLIST)]} {
+    set origin($level) given
+    set netlist($level) [file normalize $::env(${key}_NETLIST)]
+  }
+  if {[info exists ::env(${key}_SPEF)]} {
+    set origin($level) given
+    set spef($level) $::env(${key}_SPEF)
+    if {$spef($level) ne "none"} {
+      set spef($level) [file normalize $spef($level)]
+    }
+  }
+  say [format "%-11s %-8s %s" $level $origin($level) $netlist($level)]
+  say [format "%-11s %-8s %s" "" "" $spef($level)]
+}
+say ""
+
+set missing {}
+foreach level [concat $top $partition_names] {
+  foreach file [list $netlist($level) $spef($level)] {
+    if {$file ne "none" && (![file isfile $file] || [file size $file] == 0)} {
+      lappend missing $file
+    }
+  }
+  if {$origin($level) eq "flow" && ![file exists $root/build/flow/$level/final/done]} {
+    lappend missing $root/build/flow/$level/final/done
+  }
+}
+if {[llength $missing]} {
+  fail "missing or empty: [join $missing {, }]"
+}
+
+foreach level [concat $top $partition_names] {
+  if {$spef($level) eq "none"} {
+    lappend failures "no parasitics read for $level"
+    continue
+  }
+
+  # The header names the design, which catches a SPEF of another level
+  # before it is read into the wrong instances.
+  set channel [open $spef($level)]
+  if {[file extension $spef($level)] eq ".gz"} {
+    zlib push gunzip $channel
+  }
+  set design ""
+  for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
+    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $text -> design]} {
+      break
+    }
+  }
+  close $channel
+  if {$design ne $level} {
+    fail "SPEF $spef($level) names design '$design', not $level"
+  }
+}
+
+# LIBERTY
+suppress_msg 1212
+foreach lib [concat [stdcell_libs $corner] $macro_libs] {
+  if {![file isfile $lib]} {
+    fail "Liberty $lib is missing"
+  }
+  read_liberty $lib
+}
+
+# NETLISTS
+foreach level [concat $partition_names $top] {
+  read_verilog $netlist($level)
+}
+if {[catch {link_design $top} linked]} {
+  fail "$top does not link: $linked"
+}
+if {!$linked} {
+  fail "$top does not link"
+}
+
+# The partitions must link as modules. A partition whose netlist defines
+# another module is left as a black box, so every cell without Liberty other
+# than the physical-only ones fails here.
+set copies {}
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+  set cell_name [get_property $cell ref_name]
+  if {[get_property $cell is_hierarchical]} {
+    if {$cell_name in $partition_names} {
+      dict lappend copies $cell_name [get_full_name $cell]
+    }
+  } elseif {![dict exists $black_boxes $cell_name]} {
+    dict set black_boxes $cell_name [expr {[llength [get_lib_cells -quiet */$cell_name]] == 0}]
+  }
+}
+dict for {cell_name absent} $black_boxes {
+  if {$absent && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell_name]} {
+    fail "cell $cell_name has no timing view: a netlist is missing or of the wrong level"
+  }
+}
+foreach partition $partition_names {
+  if {![dict exists $copies $partition]} {
+    fail "no instance of $partition is linked to its netlist"
+  }
+  say "$partition copies: [dict get $copies $partition]"
+}
+set instances [concat {*}[dict values $copies]]
+
+# PARASITICS
+# The top goes first. A partition's boundary nets join the top's networks at
+# the partition pins, and reading the top afterwards would replace them.
+if {$spef($top) ne "none" && ([catch {read_spef $spef($top)} read] || !$read)} {
+  fail "SPEF $spef($top) could not be read: $read"
+}
+foreach instance $instances {
+  set partition [get_property [get_cells $instance] ref_name]
+  if {$spef($partition) ne "none" && ([catch {read_spef -path $instance $spef($partition)} read] || !$read)} {
+    fail "SPEF $spef($partition) could not be read into $instance: $read"
+  }
+}
+
+# Drivers that reach no load, such as an unused input port, need no
+# network and are left out. Ten more is room for the odd net that extraction
+# skips. A SPEF that does not belong to its netlist leaves thousands.
+set annotation_limit 10
+report_parasitic_annotation -report_unannotated > $corner_dir/annotation.txt
+set channel [open $corner_dir/annotation.txt]
+set annotation [split [read $channel] \n]
+close $channel
+set unannotated -1
+set partial -1
+set floating 0
+foreach line $annotation {
+  regexp {^Found (\d+) unannotated drivers} $line -> unannotated
+  regexp {^Found (\d+) partially unannotated drivers} $line -> partial
+  if {$unannotated >= 0 && $partial < 0 && [regexp {^ (\S+)$} $line -> driver]} {
+    set object [get_ports -quiet $driver]
+    if {![llength $object]} {
+      set object [get_pins -quiet $driver]
+    }
+    if {[llength $object] && [llength [get_fanout -from $object -flat -pin_levels 1]] <= 1} {
+      incr floating
+    }
+  }
+}
+if {$unannotated < 0 || $partial < 0} {
+  fail "report_parasitic_annotation gave no counts"
+}
+set unannotated [expr {$unannotated - $floating}]
+say "Drivers without parasitics: $unannotated and $floating without loads, partially annotated: $partial (limit $annotation_limit)"
+if {$unannotated + $partial > $annotation_limit} {
+  lappend failures "$unannotated drivers without parasitics and $partial partially annotated, see annotation.txt"
+}
+say ""
+
+# CONSTRAINTS
+# The top's SDC counts its port delays from the mean clock arrival, which
+# needs the tree marked as built. TIMING_MODEL_VIEW would drop the drivers.
+set ::env(SIGNOFF_MODE) func
+unset -nocomplain ::env(TIMING_MODEL_VIEW)
+set ::clock_tree_built 1
+if {[catch {read_sdc $root/constraints/$top.sdc} message]} {
+  fail "constraints/$top.sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# SLACK
+say [format "%-6s %10s %12s %10s" check "worst ps" "TNS ps" violating]
+set worst_paths {}
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violating [sta::endpoint_violation_count $side]
+  if {![string is double -strict $worst] || ![string is double -strict $total] || ![string is integer -strict $violating]} {
+    fail "$check slack could not be read"
+  }
+  # Slack stays infinite when no path is constrained.
+  if {abs($worst) > 1e6} {
+    fail "no constrained $check paths"
+  }
+  say [format "%-6s %10.1f %12.1f %10d" $check $worst $total $violating]
+  if {$worst < 0} {
+    lappend failures [format "%s slack %.1f ps, TNS %.1f ps, %d endpoints" $check $worst $total $violating]
+  }
+
+  # Path ends are freed by the next search, so they are printed at once.
+  set lines {}
+  foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] 0 4] {
+    lappend lines [format "%8.1f  %s -> %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  lappend worst_paths $check $lines
+  report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $corner_dir/paths_$check.txt
+}
+say ""
+
+foreach {check lines} $worst_paths {
+  say "Five worst $check paths"
+  foreach line $lines {
+    say $line
+  }
+  say ""
+}
+
+# REGISTER CLOCK ARRIVAL
+# Clock arrival at every flip-flop on clk, early and late, in ps from the clk
+# port. SRAMs and clock gates are left out, as in the mean that the SDCs
+# count from. Every flip-flop in the design takes the rising edge.
+set arrival {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeregfile* [get_property $cell ref_name]]} {
+    continue
+  }
+  dict set arrival [get_full_name $cell] \
+    [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+proc arrival_figures {registers} {
+  global arrival
+  set early {}
+  set late {}
+  set middle {}
+  foreach register $registers {
+    lassign [dict get $arrival $register] min max
+    lappend early $min
+    lappend late $max
+    lappend middle [expr {($min + $max) / 2}]
+  }
+  return [list [llength $registers] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]]
+}
+
+# PORT REGISTERS
+# Registers are found through each copy's pins, on both sides. The bank
+# returns reach the fold partition's return registers with no top register
+# between, so those count as outside. Scan pins carry no function in this
+# mode, and clk is the clock itself.
+set listing [open $corner_dir/port_registers.txt w]
+puts $listing [format "%-8s %-7s %-7s %9s %9s  %s" copy pins side "early ps" "late ps" register]
+set sides {}
+foreach instance $instances {
+  foreach pin [get_pins $instance/*] {
+    set port [get_name $pin]
+    if {$port eq "clk" || [string match scan_* $port]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set direction inputs
+      set launch outside
+      set capture inside
+    } else {
+      set direction outputs
+      set launch inside
+      set capture outside
+    }
+    set found [dict create $launch {} $capture {}]
+    foreach start [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+      dict lappend found $launch [get_full_name $start]
+    }
+    foreach end [get_fanout -from $pin -flat -endpoints_only -only_cells] {
+      dict lappend found $capture [get_full_name $end]
+    }
+    dict for {side registers} $found {
+      foreach register $registers {
+        set within [string match $instance/* $register]
+        if {$within == ($side eq "inside") && [dict exists $arrival $register]} {
+          dict set sides $instance $direction $side $register 1
+        }
+      }
+    }
+  }
+}
+
+say "Clock arrival at the port registers at $corner (ps from the clk port)"
+say [format "%-8s %-7s %-7s %9s %8s %8s %8s" copy pins side registers min max mean]
+set reference {}
+foreach instance $instances {
+  set own [lsearch -all -inline -glob [dict keys $arrival] $instance/*]
+  if {![llength $own]} {
+    fail "no flip-flops on clk found in $instance"
+  }
+  lassign [arrival_figures $own] count min max mean
+  dict set reference $instance $mean
+  say [format "%-8s %-7s %-7s %9d %8.1f %8.1f %8.1f" $instance all inside $count $min $max $mean]
+  foreach direction {inputs outputs} {
+    foreach side {outside inside} {
+      if {![dict exists $sides $instance $direction $side]} {
+        fail "no $side registers found on the $direction of $instance"
+      }
+      set registers [dict keys [dict get $sides $instance $direction $side]]
+      lassign [arrival_figures $registers] count min max side_mean
+      dict set side_means $instance $direction $side $side_mean
+      say [format "%-8s %-7s %-7s %9d %8.1f %8.1f %8.1f" $instance $direction $side $count $min $max $side_mean]
+      foreach register $registers {
+        lassign [dict get $arrival $register] early late
+        puts $listing [format "%-8s %-7s %-7s %9.1f %9.1f  %s" $instance $direction $side $early $late $register]
+      }
+    }
+  }
+}
+close $listing
+say ""
+
+# BOUNDARY SKEW
+# The port budgets count both sides of a boundary from the mean clock arrival
+# of the partition's registers, so they assume no skew there. Each register
+# outside is held to that mean within 20 ps, because the budgets hand out the
+# whole 879 ps of the cycle after uncertainty and keep only the 20 ps of the
+# 180 ps that an output keeps for about 160 ps of scan flop, inverter and port
+# buffer.
+set skew_limit 20.0
+say "Boundary skew at $corner against each copy's mean (ps, limit $skew_limit on every outside register)"
+say [format "%-8s %-7s %9s %8s %8s %8s %8s  %s" copy pins "copy mean" inside outside lowest highest result]
+foreach instance $instances {
+  set mean [dict get $reference $instance]
+  foreach direction {inputs outputs} {
+    set offsets {}
+    foreach register [dict keys [dict get $sides $instance $direction outside]] {
+      lassign [dict get $arrival $register] early late
+      lappend offsets [expr {($early + $late) / 2 - $mean}]
+    }
+    set lowest [tcl::mathfunc::min {*}$offsets]
+    set highest [tcl::mathfunc::max {*}$offsets]
+    set inside [expr {[dict get $side_means $instance $direction inside] - $mean}]
+    set outside [expr {[dict get $side_means $instance $direction outside] - $mean}]
+    set result met
+    if {max(abs($lowest), abs($highest)) > $skew_limit} {
+      set result exceeded
+      lappend failures [format "%s %s: outside registers %.1f to %.1f ps from the copy's mean, limit %.1f ps" \
+        $instance $direction $lowest $highest $skew_limit]
+    }
+    say [format "%-8s %-7s %9.1f %8.1f %8.1f %8.1f %8.1f  %s" \
+      $instance $direction $mean $inside $outside $lowest $highest $result]
+  }
+}
+say ""
+
+# RESULT
+if {[llength $failures]} {
+  foreach failure $failures {
+    say "FLAT TIMING FAILED at $corner: $failure"
+  }
+  close $report
+  exit 1
+}
+say "FLAT TIMING PASSED at $corner"
+close $report
