@@ -156,6 +156,8 @@ $(BUILD)/$(1)/final/done: $(BUILD)/$(1)/final/inputs.sha
 	  -rd partition_lefs="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/final/$(p).lef))" \
 	  -rd partition_streams="$(foreach p,$($(1)_PARTITIONS),$(abspath $(BUILD)/$(p)/final/final.gds))" \
 	  -rd allow_empty="fakeregfile_.*" -r $(abspath flow/gds.py) > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	cd $(BUILD)/$(1)/final && $(KLAYOUT) -zz -rd gds=final.gds -rd image=final.png -rd width=900 -rd height=640 \
+	  -r $(abspath flow/layout_image.py) > image.log 2>&1 || { tail image.log; exit 1; }
 	cd $(BUILD)/$(1)/final && for corner in SS TT FF; do \
 	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) CORNER=$$$$corner \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log views_$$$$corner.log \

@@ -54,3 +54,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 if {$mode == "func"} {
   set_false_path -to [get_ports scan_out*]
 }
+
+# In shift mode a chain end can lie anywhere in the partition, and the next
+# segment's scan_in takes 300 ps of the 10 ns, so scan_out keeps 1 ns inside.
+if {$mode == "shift"} {
+  set_output_delay {*}$outside -max [expr {$period - 1000}] [get_ports scan_out*]
+}

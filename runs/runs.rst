@@ -16,6 +16,9 @@ fold-budget            hfu_fold    placement  -4.4      -16.8      not run   not
 fold-budget            roslyn_hfu  placement  0.0       0.0        not run   not run   --     2,528
 first-route            hfu_bank    global     +5.1      0.0        +10.0     0         --     3,079
 first-route            hfu_fold    global     -157.5    -3,294     -64.3     0         --     6,244
+first-full-pass        hfu_bank    sign-off   +9.9      0.0        +6.6      0         0      3,078
+first-full-pass        hfu_fold    global     -73.2     -5,165     -44.5     0         --     6,163
+first-full-pass        roslyn_hfu  tree       -117.7    -655       -58.7     23,630    --     2,948
 =====================  ==========  =========  ========  =========  ========  ========  =====  ==========
 
-Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget), first-route.rst (the first clock trees and global routes). From first-route on, timing has propagated clocks.
+Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget), first-route.rst (the first clock trees and global routes), first-full-pass.rst (the bank to GDS and sign-off, the fold's route and the top's global route). From first-route on, timing has propagated clocks. The top's overflow is from a five-iteration global route on a copy of its tree database; the flow's own run did not converge and was stopped.

@@ -11,7 +11,7 @@ source scripts/steps.sh
 # Only a PASS verdict counts here. The top's levels check reads the
 # partitions' runs, so they go first, side by side.
 run_signoff() {
-  signoff run "signoff/$1.toml" -j "$jobs" --out "build/signoff/$1" > "$STEP_LOGS/run_$1.log" 2>&1
+  signoff run "signoff/$1.toml" -j "$jobs" --record --out "build/signoff/$1" > "$STEP_LOGS/run_$1.log" 2>&1
 }
 
 verdict() {

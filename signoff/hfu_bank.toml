@@ -46,6 +46,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.025, 0.300]
+output_ns = [0.0, 9.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.025, 0.300]

@@ -1,0 +1,104 @@
+First full pass
+===============
+
+Every level was taken as far as it would go from its placed database. The bank partition reached GDS and a full sign-off run in both modes. The fold partition reached detailed routing, and the top reached its clock tree, where global routing did not converge. The figures below come from commit 3c80511 and the flow changes that followed it in the same commit series.
+
+=============================================  =====================  =====================  =====================
+figure                                         hfu_bank               hfu_fold               roslyn_hfu
+=============================================  =====================  =====================  =====================
+after the tree and repair: SS setup worst      +12.2 ps               -13.1 ps               -117.7 ps
+after the tree and repair: SS / FF hold worst  +10.4 / +7.6 ps        -63.2 / -38.4 ps       +2.4 / -58.7 ps
+global route after repair: SS setup (TNS)      +7.0 ps (0)            -73.2 ps (-5,165 ps)   not converged
+global route overflow                          0                      0                      not converged
+detailed route                                 0 violations, 5 passes see the fold section   not run
+routed: SS setup / FF hold (flow, extracted)   +22.9 / +6.6 ps        see the fold section   not run
+cells (without fill and taps)                  18,984                 43,999                 19,698
+stage reached                                  GDS, sign-off          detailed route         clock tree
+=============================================  =====================  =====================  =====================
+
+Bank
+----
+
+The first detailed route of the bank (previous pass) took over 35 minutes for its first iteration, and left most of its 5,910 violations on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   Metal Spacing        1      0    133      0    379      0    153
+   Short                0      1    503     22    217      9    178
+   eolKeepOut           0      0   1506      0    212      0    231
+
+Global routing now keeps half of M2's capacity and a third of M3's for pin access, and 20% above, where it was 25% on every layer before. The route passes went 5,275, 641, 353, 2 and 0 violations, in 85 minutes on eight threads. Setup at SS rose from +7.0 ps at global route to +22.9 ps extracted.
+
+``signoff run signoff/hfu_bank.toml`` passed every check but two. The run before the last one also failed output setup in shift mode, by 70.8 ps on ``scan_out[5]``, because the SDC gave ``scan_out`` the functional output budget (180 ps inside) in shift mode too. A chain end can lie anywhere in the partition, so ``scan_out`` now keeps 1 ns of the 10 ns shift cycle inside. That changes nothing that the flow times, since the flow works in mode func only, so the layout was kept and signed off again.
+
+.. code-block:: text
+
+   PASS  slack        ... setup/func/SS 0.034548 ns, hold/func/FF 0.006627 ns
+   PASS  clocks       port_skew/func/SS/clk 0.029682 ns (at most 0.04545); 0 of 3995 port registers over
+   PASS  drc          deck ran 258 rules
+   PASS  lvs          0 shorts, 0 of 19311 nets open
+   PASS  mutants      29 of 30 caught (1 others proved equivalent)
+   FAIL  ir           drop/VDD: 0.87057 % (at most 0.8), 6.09 mV at sram_clock_buffer_4 (79.191, 59.67)
+
+=======================================  ===============
+bank figure (sign-off)                   value
+=======================================  ===============
+setup at SS, func                        +9.9 ps (output), +34.5 ps (internal)
+hold at FF, func                         +6.6 ps
+clock latency, skew, port skew at SS     323, 57, 30 ps
+clock slew at TT                         24.0 ps
+utilisation                              60.5%
+power at TT on the workload              30.97 mW (28.17 mW SRAM models)
+static IR drop VDD / VSS                 0.87% / 0.65%
+DRC, LVS                                 clean
+=======================================  ===============
+
+The IR drop on VDD misses the partition's 0.8% share at the SRAM clock buffer under the SRAM row. It stands in signoff/pending.
+
+.. image:: images/hfu_bank_routed.png
+
+The routed bank (M4 blue, M5 red, M6 green): the SRAM row in the north-west, with its pins to the west of each macro.
+
+Fold
+----
+
+Loading the return register without an enable removed the four return-valid clock gate paths (-157.5 ps). After the tree, repair brought setup from -149.4 ps to -13.1 ps, mostly on other register clock gate enables, whose gates are clocked about 170 ps ahead of the registers that launch into them. At global route the worst path is an SRAM write, -73.2 ps, with a 240 ps buffer on a long wire to the SRAM and the SRAM clocked 117 ps before the launching register.
+
+Hold at the fold's bank return registers is short by 63.6 ps at SS and 44.5 ps at FF. Their clock arrives up to 120 ps after the mean from which the 25 ps minimum input delay counts, and hold repair inserted no delay on these paths from the input ports. A trial on a copy of the tree database showed that HB4 delay cells at the D pins fix SS but then cost setup on ``returned_valid``, so the cure is to clock the port registers nearer the mean, which the sign-off port skew check asks for too.
+
+The first detailed route of the fold iterated 12,111, 1,581 and about 1,000 violations in 95 minutes before the run was stopped by mistake. It was restarted from the saved global route (global.odb) with the same commands on 14 threads, where flow/route.tcl pins eight.
+
+Top
+---
+
+The top was placed and clock-tree-synthesised against the bank's final views and the fold's views from its tree database. Its tree took the partitions' clock-tree-path arcs into account: the partitions' clock pins arrive at about 213 ps at SS and the top's own registers at up to 908 ps. After repair, setup is -117.7 ps (input ``noc_in_flit[130]`` to a clock gate enable) and hold at FF -58.7 ps.
+
+Global routing did not converge. After 50 extra iterations, and a second round with the clock nets' non-default rules dropped, it still had overflow, and the run was stopped. A global route with five iterations on a copy gave this overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              424327         89796           21.16%             1 /  3 / 10400
+   M5              343351         69150           20.14%             1 / 11 / 7846
+   M6              244585         81410           33.28%             5 /  0 / 2486
+   M7              257358         24868            9.66%             0 /  6 / 1243
+   Total          1855508        450596           24.28%            13 / 21 / 23630
+
+Without the layer adjustments the total overflow was still 13,863, 10,745 of it on M3. The overflowing gcells lie over the western partitions, where M1 to M6 are blocked, and most have a capacity of 0. Their nets join top cells in the channel north of ``u_bank0`` to top cells in the channel south of it, and the router runs them across the partition on M3 instead of M7, which is 7 to 10% used. Why M7 has no capacity there is not settled. The two causes to check next are the router's model of the partitions' obstructions and the spread of the top's logic over channels on both sides of a partition.
+
+Checks of our own
+-----------------
+
+====================================  ==================  ===================================
+check                                 result              input
+====================================  ==================  ===================================
+scan shift, all eight chains          pass, 0.2% apart    hfu_bank final netlist
+SLVT share                            3.4% (limit 25%)    hfu_bank final database
+utilisation and chains                60.5%, pass         hfu_bank final database
+four-state reset simulation           pass                RTL
+flat timing                           not run             needs the top's final netlist
+idle against full-load power          not run             needs the top's final netlist
+====================================  ==================  ===================================
+
+Failed or unchecked: sign-off of the fold and the top, their GDS, flat timing, idle power, the top's static IR drop with the bump feeds now in its configuration, and the hand-off views, which `make handoff` builds only once every level has its final stage.

@@ -2,13 +2,15 @@
 
 Roslyn-HFU is the PME charge-grid halo fold unit of one node of a molecular dynamics chip. It accumulates the spread charge of the node's shell in 20 bank SRAMs, and on a start it sends the three outside overlap slabs to the +x, +y and +z neighbours, adds what the -x, -y and -z neighbours send, and drains every finished inside point to grid memory. It is built in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) in three levels: the bank partition `hfu_bank` placed four times, the fold partition `hfu_fold` and the top `roslyn_hfu`, about 111,000 cells and 24 SRAM macros.
 
-![roslyn_hfu placed](runs/images/roslyn_hfu_placed.png)
+![hfu_bank routed](runs/images/hfu_bank_routed.png)
 
-The top as placed: the fold strip along the north edge, the four mirrored bank partitions (SRAMs and partitions in red) and the top's own logic in the channels (blue).
+The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in the north-west. The top as placed is in runs/images/roslyn_hfu_placed.png.
 
 ## Status
 
-The design is not signed off. Every level is placed on its floorplan at 0.909 ns. The bank partition has its clock tree and global route with setup and hold met (runs/first-route.rst); the fold partition misses setup by 157.5 ps after its clock tree, on clock gate enables fed straight from the bank returns. Detailed routing, GDS and the full sign-off run are the next stage. The figures below come from commit fff3bb6, the route figures from 4b9c729.
+The design is not signed off. The bank partition is routed to GDS and passes every sign-off check in both modes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is in detailed routing after a global route that is 73.2 ps short of setup and 63.6 ps short of hold at its return registers. The top has its clock tree, and its global route does not converge, with overflow over the western partitions. runs/first-full-pass.rst has the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
+
+The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target (specification) | measured | from |
 | --- | --- | --- |
@@ -16,17 +18,19 @@ The design is not signed off. Every level is placed on its floorplan at 0.909 ns
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup at SS with OCV, each level (placement, ideal clocks) | bank 0.0, fold -4.4, top 0.0 ps WNS | runs/fold-budget.rst |
-| setup and hold at SS and FF, flat and per partition | bank at global route: setup +5.1 ps, FF hold +10.0 ps; fold -157.5 ps setup | runs/first-route.rst |
-| SLVT at most 25% of cells | bank 3.7%, fold 6.9%, top 4.4% as placed | runs/first-placement.rst |
-| idle standard-cell power at most 15% of full load | not measured yet | |
-| static IR drop within 3% (2.2% top, 0.8% partition) | not measured yet | |
+| setup and hold at SS with OCV, hold at FF, per partition | bank signed off: setup +9.9 ps, FF hold +6.6 ps; fold at global route: setup -73.2 ps, SS hold -63.6 ps | runs/first-full-pass.rst |
+| setup and hold, flat across both levels | not measured, the top is not routed | |
+| SLVT at most 25% of cells | bank 3.4% routed; fold 7.4%, top 5.1% as placed | scripts/vt_share.tcl |
+| idle standard-cell power at most 15% of full load | not measured, the top is not routed | |
+| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.87% VDD, 0.65% VSS | signoff, hfu_bank |
+| clock skew at port registers | bank 30 ps at SS (limit 45 ps) | signoff, hfu_bank |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
-| outline 1.4:1 from 52% starting utilisation | 281.664 x 200.880 um die | runs/first-placement.rst |
+| outline 1.4:1 from 52% starting utilisation | 281.664 x 200.880 um die, 279.504 x 198.720 um core | runs/first-placement.rst |
+| coverage at least 90% of lines and branches | 99.4% lines, 98.7% branches | signoff coverage, top bench |
 
-Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 36,886, top 15,018, 108,916 in all. The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons.
+Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 36,698, top 15,018. The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing, the bank holds 18,984 cells and fills 60.5% of its core.
 
-`signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level. Gate simulation passes on the synthesised bank and fold netlists from random starts. The scan shift simulation (`scripts/scan_flush.sh`) passes through all eight chains at every level, and `scripts/vt_share.tcl` holds the SLVT share.
+`signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level. Gate simulation passes on the bank's synthesised and final netlists.
 
 ## Building and testing
 
@@ -37,6 +41,10 @@ The test command is `make ci` (the CI script `.ci/run` calls it). It runs `signo
 | `make place` | synthesis, scan, floorplan, power grid and placement of every level, partitions first |
 | `make bank-place`, `fold-place`, `top-place` | one level; every stage reruns only when the content of its inputs changes |
 | `make check` | floorplan and scan checks on every placed level |
+| `make route`, `make final` | clock tree, routing, fill, GDS and the final views of every level |
+| `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and resolved SDCs of every level, and the unit's flattened netlist, in build/handoff |
+| `make signoff` | every level to GDS, `signoff run` on each level (partitions first) and the project's own checks; it takes hours and runs outside CI |
+| `make flat-timing`, `make idle-power` | flat timing across the levels, and idle against full-load power, on the final netlists and parasitics |
 | `make model` | the Murphi models of the fold protocol and the bank pipeline (rumur, outside CI) |
 | `python3 model/hfu_model.py summary` | the reference model's derived figures |
 
