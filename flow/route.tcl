@@ -23,6 +23,18 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
+
+# The partitions' abstracts block M1 to M6, and the global router also
+# blocks the last layer of its range above such an obstruction, which took
+# every M7 track over the partitions and left the top with 23,630 overflow.
+# The top's range therefore runs to M8, with no capacity on M8, and detailed
+# routing stops at M7.
+set detail_layers {}
+if {$partitions != {}} {
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M8 1.0
+  set detail_layers [list -top_routing_layer $max_routing_layer]
+}
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
   write_db $stage_dir/global_failed.odb
   error "global routing left overflow, see congestion.rpt: $message"
@@ -62,7 +74,7 @@ if {$setup_worst < -30.0} {
 # Detailed routing runs on eight threads at every level, pinned so that a
 # run repeats.
 set_thread_count 8
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$detail_layers
 set violations [drt::detailed_route_num_drvs]
 
 # ANTENNAS
