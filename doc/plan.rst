@@ -406,7 +406,7 @@ bank return to fold return register    bank 180,   549 ps   the wire crosses the
                                        fold 150
 =====================================  ==========  =======  ===========================================
 
-Bank outputs keep 180 ps, because a scan flip-flop, its QN inverter and the port buffer take about 160 ps. The minimum input delay of 25 ps is a scan flip-flop's clock-to-output at the fast corner. The partition configurations hold these budgets as their port limits.
+Bank outputs keep 180 ps, because a scan flip-flop, its QN inverter and the port buffer take about 160 ps. The minimum input delay of 25 ps is a scan flip-flop's clock-to-output at the fast corner. The partition configurations hold these budgets as their port limits. In mode shift the same budgets apply, except that a bank's ``scan_out`` keeps 1 ns of the 10 ns cycle, because a chain end can lie anywhere in the partition.
 
 Power grid
 ----------

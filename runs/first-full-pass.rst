@@ -1,7 +1,7 @@
 First full pass
 ===============
 
-Every level was taken as far as it would go from its placed database. The bank partition reached GDS and a full sign-off run in both modes. The fold partition reached detailed routing, and the top reached its clock tree, where global routing did not converge. The figures below come from commit 3c80511 and the flow changes that followed it in the same commit series.
+Every level was taken as far as it would go from its placed database. The bank partition reached GDS and a full sign-off run in both modes. The fold partition reached detailed routing, and the top reached its clock tree, where global routing did not converge. The figures below come from commits 3c80511 to 4451e13.
 
 =============================================  =====================  =====================  =====================
 figure                                         hfu_bank               hfu_fold               roslyn_hfu
@@ -67,7 +67,7 @@ Loading the return register without an enable removed the four return-valid cloc
 
 Hold at the fold's bank return registers is short by 63.6 ps at SS and 44.5 ps at FF. Their clock arrives up to 120 ps after the mean from which the 25 ps minimum input delay counts, and hold repair inserted no delay on these paths from the input ports. A trial on a copy of the tree database showed that HB4 delay cells at the D pins fix SS but then cost setup on ``returned_valid``, so the cure is to clock the port registers nearer the mean, which the sign-off port skew check asks for too.
 
-The first detailed route of the fold iterated 12,111, 1,581 and about 1,000 violations in 95 minutes before the run was stopped by mistake. It was restarted from the saved global route (global.odb) with the same commands on 14 threads, where flow/route.tcl pins eight.
+The first detailed route of the fold iterated 12,111, 1,581 and about 1,000 violations in 95 minutes before the run was stopped by mistake. It was restarted from the saved global route (global.odb) with the same commands on 14 threads, where flow/route.tcl pins eight. The restarted run gave the same counts (12,111, then 1,581) and was in its fourth pass, at 1,027 violations, when this record was written. The fold has no GDS or sign-off run yet.
 
 Top
 ---
@@ -85,7 +85,17 @@ Global routing did not converge. After 50 extra iterations, and a second round w
    M7              257358         24868            9.66%             0 /  6 / 1243
    Total          1855508        450596           24.28%            13 / 21 / 23630
 
-Without the layer adjustments the total overflow was still 13,863, 10,745 of it on M3. The overflowing gcells lie over the western partitions, where M1 to M6 are blocked, and most have a capacity of 0. Their nets join top cells in the channel north of ``u_bank0`` to top cells in the channel south of it, and the router runs them across the partition on M3 instead of M7, which is 7 to 10% used. Why M7 has no capacity there is not settled. The two causes to check next are the router's model of the partitions' obstructions and the spread of the top's logic over channels on both sides of a partition.
+Without the layer adjustments the total overflow was still 13,863, 10,745 of it on M3. The overflowing gcells lie over the western partitions, where M1 to M6 are blocked, and most have a capacity of 0. Their nets join top cells in the channel north of ``u_bank0`` to top cells in the channel south of it, and the guides ran them across the partition on M3. The router's treatment of macro obstructions explains it: it also blocks the last layer of its range above an obstructed layer, so with M7 as the last layer, no M7 track was left over any partition. With the range running to M8 and M8 given no capacity, M7's resources rose from 257,358 to 624,438, and the same five-iteration route ended with 6,985 overflow, now on M6 (4,658) and M5 (1,595) in the channels:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5              343351         57361           16.71%             0 /  8 / 1595
+   M6              244585         84150           34.41%             4 /  0 / 4658
+   M7              624438         48928            7.84%             1 /  3 / 539
+   Total          2222588        437583           19.69%            11 / 11 / 6985
+
+flow/route.tcl now does this at the top. Its full run of 50 extra iterations still left overflow, and it was in its second round when this record was written. The rest is horizontal overflow in the channels, where the top's logic sits on both sides of the western partitions, so the next step is the top's placement.
 
 Checks of our own
 -----------------
