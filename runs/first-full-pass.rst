@@ -10,8 +10,8 @@ after the tree and repair: SS setup worst      +12.2 ps               -13.1 ps  
 after the tree and repair: SS / FF hold worst  +10.4 / +7.6 ps        -63.2 / -38.4 ps       +2.4 / -58.7 ps
 global route after repair: SS setup (TNS)      +7.0 ps (0)            -73.2 ps (-5,165 ps)   not converged
 global route overflow                          0                      0                      not converged
-detailed route                                 0 violations, 5 passes see the fold section   not run
-routed: SS setup / FF hold (flow, extracted)   +22.9 / +6.6 ps        see the fold section   not run
+detailed route violations                      0 after 5 passes       2 after 6 passes       not run
+routed: SS setup / FF hold (flow, extracted)   +22.9 / +6.6 ps        not extracted          not run
 cells (without fill and taps)                  18,984                 43,999                 19,698
 stage reached                                  GDS, sign-off          detailed route         clock tree
 =============================================  =====================  =====================  =====================
@@ -67,7 +67,7 @@ Loading the return register without an enable removed the four return-valid cloc
 
 Hold at the fold's bank return registers is short by 63.6 ps at SS and 44.5 ps at FF. Their clock arrives up to 120 ps after the mean from which the 25 ps minimum input delay counts, and hold repair inserted no delay on these paths from the input ports. A trial on a copy of the tree database showed that HB4 delay cells at the D pins fix SS but then cost setup on ``returned_valid``, so the cure is to clock the port registers nearer the mean, which the sign-off port skew check asks for too.
 
-The first detailed route of the fold iterated 12,111, 1,581 and about 1,000 violations in 95 minutes before the run was stopped by mistake. It was restarted from the saved global route (global.odb) with the same commands on 14 threads, where flow/route.tcl pins eight. The restarted run gave the same counts (12,111, then 1,581) and was in its fourth pass, at 1,027 violations, when this record was written. The fold has no GDS or sign-off run yet.
+The first detailed route of the fold iterated 12,111, 1,581 and about 1,000 violations in 95 minutes before the run was stopped by mistake. It was restarted from the saved global route (global.odb) with the same commands on 14 threads, where flow/route.tcl pins eight. The restarted run gave the same counts for its first two passes and then went 1,027, 7, 2 and 2 violations. It was still running, in its seventh pass, when this record was written, so the fold has no GDS or sign-off run yet.
 
 Top
 ---

@@ -8,7 +8,7 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS and passes every sign-off check in both modes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is in detailed routing (1,027 violations in its fourth pass) after a global route that is 73.2 ps short of setup and 63.6 ps short of hold at its return registers. The top has its clock tree. Its global route does not converge yet: once M7 was opened over the partitions, the overflow moved from the partitions to the channels (6,985 after five iterations). runs/first-full-pass.rst has the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
+The design is not signed off. The bank partition is routed to GDS and passes every sign-off check in both modes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is in detailed routing (2 violations after six passes) after a global route that is 73.2 ps short of setup and 63.6 ps short of hold at its return registers. The top has its clock tree. Its global route does not converge yet: once M7 was opened over the partitions, the overflow moved from the partitions to the channels (6,985 after five iterations). runs/first-full-pass.rst has the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
 
 The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a report, a review or a failing test.
 
