@@ -273,8 +273,8 @@ return_source[3:0]                 in
 return_tag[19:0]                   in
 return_data[255:0]                 in
 accumulate_quiet, read_quiet       in   combined quiet flags, registered in the top
-drain_valid, drain_ready           out, drain beat handshake
-                                   in
+drain_valid                        out  drain beat handshake
+drain_ready                        in
 drain_data[255:0]                  out
 drain_address[11:0]                out
 parity_error                       out  pulse for each inbound flit with a parity error
