@@ -87,7 +87,7 @@ $(BUILD)/$(1)/scan/done: $(BUILD)/$(1)/scan/inputs.sha
 	touch $$@
 
 $(BUILD)/$(1)/floorplan/inputs.sha: FORCE $(BUILD)/$(1)/scan/done $(foreach p,$($(1)_FLOORPLAN_FROM),$(BUILD)/$(p)/abstract/done)
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/floorplan.tcl flow/pins.tcl flow/top_plan.tcl flow/top_macros.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/floorplan.tcl flow/pins.tcl $(if $($(1)_PARTITIONS),flow/top_plan.tcl flow/top_macros.tcl) \
 	  $(BUILD)/$(1)/scan/inputs.sha $(foreach p,$($(1)_FLOORPLAN_FROM),$(BUILD)/$(p)/abstract/inputs.sha)
 
 $(BUILD)/$(1)/floorplan/done: $(BUILD)/$(1)/floorplan/inputs.sha

@@ -371,7 +371,7 @@ There are eight chains at the top. Chain i runs from ``scan_in[i]`` through the 
 Floorplan
 ---------
 
-The die is 281.664 x 200.880 um (1.40:1), sized from 52% starting utilisation of the synthesised cells and SRAMs of all levels. The fold partition spans the north edge, and the four bank copies fill the rest in two rows, mirrored so that each copy's request and return pins face the central cross of channels:
+The die is 290.304 x 207.360 um (1.40:1). Sized from 52% starting utilisation of the synthesised cells and SRAMs of all levels, it was 281.664 x 200.880 um, with margins of 2.16 um north and south and 8.64 um west and east. The north margin grew to 8.64 um for the network registers (below), and the west and east margins to 12.96 um to keep 1.4:1, so the die is 6.4% larger than that sizing gave and its starting utilisation is 48.9%. This departs from the specification's sizing rule; the channels stay within its 12 um. The fold partition spans the north edge, and the four bank copies fill the rest in two rows, mirrored so that each copy's request and return pins face the central cross of channels:
 
 =========  ===========  =========
 instance   orientation  position
@@ -383,7 +383,7 @@ u_bank2    MX           west, lower row
 u_bank3    R180         east, lower row
 =========  ===========  =========
 
-The channels between partitions are 11.664 um wide, under the specification's 12 um. The top's own logic sits in the channels and in margins of 8.64 um at the west and east edges, which carry the spread and drain wiring. The spread mappers therefore lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
+The channels between partitions are 11.664 um wide, under the specification's 12 um. The top's own logic sits in the channels and in margins of 12.96 um at the west and east edges, which carry the spread and drain wiring, and of 8.64 um at the north edge, which holds the network registers. The fold strip's flit pins stand 82 to a 10 um stretch of its north edge, so each noc pin is placed on the M7 track nearest the strip pin that it feeds or is fed by, and the network registers sit between the two. With a 2.16 um north margin the registers lay in one line along 170 um and global routing overflowed over the strip. The spread mappers therefore lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
 
 A bank partition is 125.280 x 62.640 um at 52% utilisation, twice as wide as high so that the top comes out at 1.4:1. Its five SRAMs stand upright side by side along the edge away from the crossbar, each with a 6 um pin-access gap on its pin side (west in the R0 copy) and a 1 um halo. The pipeline fills the rest, between the SRAMs and the request pins. The fold strip is 262.224 x 47.520 um, as wide as the two bank columns and their channel, with its four SRAMs in the middle of the north edge under the network pins, the drain pins east and the crossbar pins south. Partitions route on M1 to M6.
 

@@ -8,11 +8,18 @@ set clock_gate_min_flops 4
 # FLOORPLAN
 # Channels a little under 12 um, on the 0.432 um and 2.16 um grids that keep
 # the partitions' sites and tracks on the top's.
+#
+# The north margin holds the network registers between the noc pins and the
+# fold strip's flit pins, which stand 82 to a 10 um stretch of its edge. At
+# 2.16 um it held them in one line along 170 um, and global routing
+# overflowed there and over the strip (6,985 after five iterations, 10,203
+# with the pins over the strip's). At 8.64 um it takes them beside their
+# pins, and the west and east margins grow with it to keep the die at 1.4:1.
 set channel_y 10.8
-set margin_west 8.64
-set margin_east 8.64
+set margin_west 12.96
+set margin_east 12.96
 set margin_south 2.16
-set margin_north 2.16
+set margin_north 8.64
 set core_margin 1.08
 set macro_orientations {
   u_bank0 R0
@@ -48,3 +55,39 @@ set pdn_top_layer M9
 set max_utilisation 0.75
 set place_density 0.65
 set scan_chains 8
+
+# NETWORK PINS
+# Each noc_in and noc_out pin stands on the M7 track nearest the fold
+# strip's pin that it feeds or is fed by, so that the network registers sit
+# in the north margin between the two and their wires run straight. Placed
+# by the pin placer instead, the pins followed the first placement of their
+# logic to the west, up to 75 um from the strip's pins, and the flit wiring
+# overflowed the margin and the strip on M6 and M4 (6,985 after five
+# global-route iterations).
+proc before_place_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fold [$block findInst u_fold]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set pin_y [expr {([[$block getDieArea] yMax] - 35.0) / $dbu}]
+  set pairs {noc_in_valid flit_in_valid noc_out_valid flit_out_valid noc_in_credit_valid credit_out_valid}
+  for {set i 0} {$i < 136} {incr i} {
+    lappend pairs noc_in_flit\[$i\] flit_in\[$i\] noc_out_flit\[$i\] flit_out\[$i\]
+  }
+  for {set i 0} {$i < 2} {incr i} {
+    lappend pairs noc_in_credit_tag\[$i\] credit_out_phase\[$i\]
+  }
+  set used [dict create]
+  foreach {top_pin fold_pin} $pairs {
+    lassign [[$fold findITerm $fold_pin] getAvgXY] -> x y
+    set track [expr {round(($x - $origin) / double($step))}]
+    while {[dict exists $used $track] || [dict exists $used [expr {$track - 1}]] || [dict exists $used [expr {$track + 1}]]} {
+      incr track
+    }
+    dict set used $track 1
+    place_pin -pin_name $top_pin -layer M7 -location [list [expr {($origin + $track * $step) / double($dbu)}] $pin_y] \
+      -pin_size {0.032 0.069}
+  }
+  puts "network pins: [expr {[llength $pairs] / 2}] placed over the fold strip's pins"
+}

@@ -43,10 +43,11 @@ module hfu_network (
     end
   end
 
+  // The flit register loads every cycle, and fold_flit_valid marks the cycles
+  // that carry a flit. With an enable from the port, synthesis made it a
+  // clock gate whose enable arrived 240 ps after the gate closed.
   always_ff @(posedge clk) begin
-    if (noc_in_valid && inbound_pass) begin
-      fold_flit <= noc_in_flit;
-    end
+    fold_flit <= noc_in_flit;
   end
 
   // OUTBOUND CREDITS BY EPOCH AND PHASE
