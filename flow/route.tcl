@@ -29,11 +29,16 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 # every M7 track over the partitions and left the top with 23,630 overflow.
 # The top's range therefore runs to M8, with no capacity on M8, and detailed
 # routing stops at M7.
-set detail_layers {}
+#
+# The top's own logic fills its channels and margins thinly, but the network
+# wiring funnels into 82 fold pins on 10 um of the strip's edge. With 20% of
+# M4 to M7 held back there, five iterations left 5,660 overflow, nearly all
+# on M6 and M5 where a layer was full and the gcell was not; with the full
+# capacity of M4 to M7 the route had none.
 if {$partitions != {}} {
   set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M4-M7 0.0
   set_global_routing_layer_adjustment M8 1.0
-  set detail_layers [list -top_routing_layer $max_routing_layer]
 }
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
   write_db $stage_dir/global_failed.odb
@@ -74,7 +79,10 @@ if {$setup_worst < -30.0} {
 # Detailed routing runs on eight threads at every level, pinned so that a
 # run repeats.
 set_thread_count 8
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$detail_layers
+if {$partitions != {}} {
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+}
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # ANTENNAS

@@ -45,7 +45,7 @@ The test command is `make ci` (the CI script `.ci/run` calls it). It runs `signo
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and resolved SDCs of every level, and the unit's flattened netlist, in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` on each level (partitions first) and the project's own checks; it takes hours and runs outside CI |
 | `make flat-timing` | flat timing across the levels in sta, on every level's final netlist and SPEF |
-| `make idle-power` | idle against full-load power; its script is not in the repository yet, so the target fails |
+| `make idle-power` | idle against full-load standard-cell power at TT on every level's final netlist and SPEF, from the workload's idle and full-load windows (scripts/idle_power.sh) |
 | `make model` | the Murphi models of the fold protocol and the bank pipeline (rumur, outside CI) |
 | `python3 model/hfu_model.py summary` | the reference model's derived figures |
 
