@@ -112,3 +112,21 @@ idle against full-load power          not run             needs the top's final 
 ====================================  ==================  ===================================
 
 Failed or unchecked: sign-off of the fold and the top, their GDS, flat timing, idle power, the top's static IR drop with the bump feeds now in its configuration, and the hand-off views, which `make handoff` builds only once every level has its final stage.
+
+Second session
+--------------
+
+The bank's sign-off run was repeated on the new RTL (the inbound flit register of the top), with the same layout. It now stands at SIGNOFF OPEN: 26 checks pass and the only miss is the pending VDD drop, 0.87% against 0.8%. The run before it had failed on a pending row that no longer matched a miss.
+
+The fold's global route was run again from its tree database by the flow (identical figures), and detailed routing went 12,111, 1,581, 1,027, 7 and 2 violations in five passes, as in the restarted run of the first session. The fifth and later passes each take 15 to 20 minutes on one thread. flow/route.tcl now stops detailed routing after six passes and routes to GDS whatever is left, so that sign-off's DRC judges it. A run of the committed route stage from the saved global route was started for that.
+
+The fold's hold misses at its bank return registers were read again on the global-route database, path ``return_data[237]`` to ``returned_data[237]``:
+
+.. code-block:: text
+
+   SS max  clock network delay 463.5, input external delay 729.0, capture clock 434.8   slack +71.6 ps
+   SS min  clock network delay 399.9, input external delay  25.0, capture clock 497.7   slack -63.6 ps
+
+The reference clock is the registers' mean arrival, 399.9 ps early and 463.5 ps late at SS with 5% OCV on a tree of 400 to 500 ps, and the return register is clocked 34 ps after the late mean. Hold repair adds no delay that would take setup below its margin, so the 71.6 ps of setup left no room for the 74 ps that hold needs at SS: this is why repair_timing inserted nothing on these paths. The return window is 704 ps wide (25 to 729 ps after the mean). Clocking the return registers at the mean would give back 34 ps at SS; the rest has to come from a shorter tree, or from a narrower window, since the top's return wires do not need the 549 ps that the budget gives them.
+
+The top was placed three more times while its global route was brought to convergence; runs/top-route.rst has the trials. With an 8.64 um north margin, each noc pin over its fold pin and M4 to M7 at full capacity, the global route has no overflow, and after repair setup at SS is -9.1 ps and hold at FF -42.7 ps. The hold misses are on input ports in the north margin, whose registers the tree clocks up to 105 ps after the mean. A detailed route of that global-route database, run from a copy with the route stage's commands, left 7,573 violations after its first pass.
