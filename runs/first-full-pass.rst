@@ -118,7 +118,7 @@ Second session
 
 The bank's sign-off run was repeated on the new RTL (the inbound flit register of the top), with the same layout. It now stands at SIGNOFF OPEN: 26 checks pass and the only miss is the pending VDD drop, 0.87% against 0.8%. The run before it had failed on a pending row that no longer matched a miss.
 
-The fold's global route was run again from its tree database by the flow (identical figures), and detailed routing went 12,111, 1,581, 1,027, 7 and 2 violations in five passes, as in the restarted run of the first session. The fifth and later passes each take 15 to 20 minutes on one thread. flow/route.tcl now stops detailed routing after six passes and routes to GDS whatever is left, so that sign-off's DRC judges it. A run of the committed route stage from the saved global route was started for that.
+The fold's global route was run again from its tree database by the flow (identical figures), and detailed routing went 12,111, 1,581, 1,027, 7, 2 and 2 violations in six passes, as in the restarted run of the first session, and was in its seventh pass when this record was written. The fifth and later passes each take 15 to 20 minutes on one thread. flow/route.tcl now stops detailed routing after six passes and routes to GDS whatever is left, so that sign-off's DRC judges it. A run of those commands from the saved global route was started and then stopped, since it could not end within the session.
 
 The fold's hold misses at its bank return registers were read again on the global-route database, path ``return_data[237]`` to ``returned_data[237]``:
 

@@ -26,3 +26,7 @@ E. The flow held back 20% of M4 to M7 at every level. The top's own logic fills 
 The west and east margins grew from 8.64 to 12.96 um, so that the die stays at 1.4:1: 290.304 x 207.360 um, 6.4% larger than the die sized from 52% starting utilisation. doc/plan.rst records this departure from the specification's sizing rule.
 
 The clock tree run on D also changed with the RTL: the inbound flit register now loads every cycle. Its enable came from the ``noc_in`` ports into a clock gate that the tree clocks 300 ps before the registers behind it, and that path was 264.7 ps short after repair. After the tree and repair on D, setup at SS is -16.1 ps and hold at FF -31.7 ps.
+
+.. image:: images/roslyn_hfu_placed.png
+
+The top as placed on D (cells blue, partitions hatched): the network registers in the north margin over the fold strip's flit pins, the spread mappers at the west end of the horizontal channels, the crossbar where the channels cross, and the drain logic in the east margin beside the strip. Its own logic fills 16.5% of the 15,276 um2 of channels and margins (scripts/check_floorplan.tcl on the placed database).

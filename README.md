@@ -8,9 +8,9 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS and passes every sign-off check in both modes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is in detailed routing (2 violations after six passes) after a global route that is 73.2 ps short of setup and 63.6 ps short of hold at its return registers. The top has its clock tree. Its global route does not converge yet: once M7 was opened over the partitions, the overflow moved from the partitions to the channels (6,985 after five iterations). runs/first-full-pass.rst has the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
+The design is not signed off. The bank partition is routed to GDS, and its sign-off run in both modes stands at SIGNOFF OPEN: every check passes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is in detailed routing, at 2 violations after its sixth pass, after a global route that is 73.2 ps short of setup and 63.6 ps short of hold at its return registers. The top is placed in a die of 290.304 x 207.360 um with an 8.64 um north margin for its network registers; its global route has no overflow, after repair it is 9.1 ps short of setup and 42.7 ps short of hold at FF, and a detailed route of it from a copy of that database was in its second pass. The top's GDS and sign-off wait for the fold's final views. runs/first-full-pass.rst and runs/top-route.rst have the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
 
-The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: the top's inbound flit register loads every cycle (commit 0d9dd46), because its enable from the noc ports became a clock gate enable that was 264.7 ps short after the tree.
 
 | target (specification) | measured | from |
 | --- | --- | --- |
@@ -18,14 +18,14 @@ The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a rep
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per partition | bank signed off: setup +9.9 ps, FF hold +6.6 ps; fold at global route: setup -73.2 ps, SS hold -63.6 ps | runs/first-full-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per partition | bank at sign-off: setup +9.9 ps, FF hold +6.6 ps; fold at global route: setup -73.2 ps, SS hold -63.6 ps; top at global route: setup -9.1 ps, FF hold -42.7 ps | runs/first-full-pass.rst |
 | setup and hold, flat across both levels | not measured, the top is not routed | |
-| SLVT at most 25% of cells | bank 3.4% routed; fold 7.4%, top 5.1% as placed | scripts/vt_share.tcl |
+| SLVT at most 25% of cells | bank 3.4% routed; fold 7.4%, top 4.7% as placed | scripts/vt_share.tcl, the flow's placement report |
 | idle standard-cell power at most 15% of full load | not measured, the top is not routed | |
 | static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.87% VDD, 0.65% VSS | signoff, hfu_bank |
 | clock skew at port registers | bank 30 ps at SS (limit 45 ps) | signoff, hfu_bank |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
-| outline 1.4:1 from 52% starting utilisation | 281.664 x 200.880 um die, 279.504 x 198.720 um core | runs/first-placement.rst |
+| outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 98.7% branches | signoff coverage, top bench |
 
 Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 36,698, top 15,018. The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing, the bank holds 18,984 cells and fills 60.5% of its core.
