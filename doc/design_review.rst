@@ -9,11 +9,11 @@ First review
 ====  ========  ===========================================================  ===========================================================  ==============================
 id    severity  failing case                                                 fix                                                          covered by
 ====  ========  ===========================================================  ===========================================================  ==============================
-D1    high      With one inbound FIFO read in phase order, a -x neighbour    Credits are numbered over all phases. The k-th flit of a      fold protocol model; bench
+D1    high      With one inbound FIFO read in phase order, a -x neighbour    Credits are numbered over all phases. The k-th flit of a     fold protocol model; bench
                 400 cycles late and a -y neighbour on time put a phase y     phase goes to the slot that its credit reserved (number mod  run ``skew``
                 flit ahead of the last phase x flits. It blocks the head     64), and slots are read in credit order. In-order delivery
                 and the barrier never passes.                                from each neighbour is an integration requirement.
-D2    high      A four-point request can touch three words with two in      Walkers cut runs at word boundaries, so a request covers     walker unit test; every bench
+D2    high      A four-point request can touch three words with two in       Walkers cut runs at word boundaries, so a request covers     walker unit test; every bench
                 one bank, e.g. phase z receive flit 0: indices 0, 1, 2, 19,  at most two consecutive words in two banks. The packer and   run (bit-exact sums)
                 words 0, 1, 9, banks 0, 1, 1.                                unpacker re-chunk between flits and requests.
 D3    high      Per-flit requests from the odd start index 3579 cost three   Word-aligned requests bring the busiest bank to about 793    ``FIGURE fold_cycles`` in run
@@ -23,7 +23,7 @@ D4    high      The last 40 spread points hit bank 1 and the fold starts     The
                 at once. A send read-clear of word 1789 overtakes a queued   and bank pipeline is quiet, and ``spread_ready`` stays low   into one bank, immediate start,
                 point for (16, 0, 0), which then leaks into the next         from start to done.                                          shell zero afterwards)
                 timestep.
-D5    high      Root clock gates woken only by requests never let the        Wake includes reset, the bank clear, busy, pending requests   bench runs ``core_reset`` and
+D5    high      Root clock gates woken only by requests never let the        Wake includes reset, the bank clear, busy, pending requests  bench runs ``core_reset`` and
                 partitions see reset, and credits that reach a gated fold    and APB commands. Network inputs and credit counts live on   ``skew``; four-state reset
                 partition are lost.                                          the free-running clock in the top.                           simulation
 D6    high      A core reset alone clears the core's copy of the start       Both ends of each handshake are cleared by a reset of        bench runs ``core_reset`` and
@@ -59,7 +59,7 @@ R1    high      Node A starts 100 cycles before node B and grants its 64     Cre
                 with no credits at its start, and both nodes hang. The same  with the matching epoch. Only credits that arrive in reset   ``two_folds``
                 happens when A starts the next fold while B finishes.        are dropped.
 R2    high      Toggles that load from each other at reset can differ after  A reset of either domain clears both ends to zero through    bench run ``apb_reset``
-                power-up (APB 0, core 1), which the core reads as a start.   synchronisers, and each end ignores edges until it has      (power-up, each reset alone,
+                power-up (APB 0, core 1), which the core reads as a start.   synchronisers, and each end ignores edges until it has       (power-up, each reset alone,
                 A constant reset value only moves the fault to an odd        seen the other end cleared and out of reset.                 both together)
                 number of commands followed by one reset.
 R3    high      With the -y neighbour 60 cycles ahead, phase y accumulates   Phase p+1 accumulates wait in the inbound slots until the    fold protocol model; bench
@@ -70,3 +70,27 @@ R4    medium    The asynchronous assertion of the reset synchroniser drops   Res
                 ``drain_valid`` inside the setup window of the running       forced from the synchroniser flip-flop, with the logic
                 grid memory, so a beat can be half accepted.                 entering reset one cycle later.
 ====  ========  ===========================================================  ===========================================================  ==============================
+
+Third review
+------------
+
+The change of the top's floorplan (an 8.64 um north margin for the network registers, noc pins over the fold strip's flit pins, 12.96 um west and east margins and an inbound flit register without enable) was reviewed in the same way.
+
+====  ========  ===========================================================  ===========================================================  ==============================
+id    severity  failing case                                                 fix                                                          covered by
+====  ========  ===========================================================  ===========================================================  ==============================
+T1    high      The die of 290.304 x 207.360 um is 60,197 um2 against        None yet. The departure stands in signoff/pending. A fold    signoff/pending
+                56,581 um2 at 52% starting utilisation (48.9%). The 3,617    strip 6.48 um lower, or flit pins spread along the strip's
+                um2 added hold about 336 registers, about 7% of it.          edge with a 2.16 um margin, would restore the sizing.
+T2    high      The strip's 82 flit pins between x = 100 and 110 um map to   Each noc pin takes the free track nearest its strip pin,     the top's floorplan log
+                156 M7 tracks, at most 78 pins two tracks apart, so not      two tracks from the next; the plan says so.                  (277 pins placed)
+                every noc pin can take its nearest track.
+T3    medium    The plan gave 11.664 um for every channel and no core        The plan now gives the 10.8 um horizontal channels and the   scripts/check_floorplan.tcl
+                margin, so the die did not add up from its parts.            1.08 um core margin.
+T4    low       The plan put the top's rails and straps in the channels      The plan now says the top grid covers the margins too.       signoff grid on the top
+                only, not in the margins that hold the network registers.
+T5    low       The inbound flit register keeps idle power within target     The integration notes ask the router to hold                 scripts/idle_power.sh
+                only while ``noc_in_flit`` is still when ``noc_in_valid``    ``noc_in_flit`` while ``noc_in_valid`` is low.
+                is low, about 0.2 mW at TT with the clock running.
+====  ========  ===========================================================  ===========================================================  ==============================
+

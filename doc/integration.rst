@@ -10,6 +10,7 @@ Network
 - Delivery from each neighbour must be in order, for flits and for credits. The inbound slot of a flit follows from its position in its phase, so a reordered flit lands in another flit's slot.
 - The protocol tolerates any delay and any skew between nodes. The fold budget of 1,200 cycles assumes 24 cycles each way and nodes started within a few cycles of each other.
 - All nodes must use the same descriptors and the same epoch in a fold.
+- The router should hold ``noc_in_flit`` still while ``noc_in_valid`` is low. The inbound flit register loads every cycle, and the idle power target assumes that its data does not toggle.
 
 Software sequence
 -----------------

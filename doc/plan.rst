@@ -383,7 +383,7 @@ u_bank2    MX           west, lower row
 u_bank3    R180         east, lower row
 =========  ===========  =========
 
-The channels between partitions are 11.664 um wide, under the specification's 12 um. The top's own logic sits in the channels and in margins of 12.96 um at the west and east edges, which carry the spread and drain wiring, and of 8.64 um at the north edge, which holds the network registers. The fold strip's flit pins stand 82 to a 10 um stretch of its north edge, so each noc pin is placed on the M7 track nearest the strip pin that it feeds or is fed by, and the network registers sit between the two. With a 2.16 um north margin the registers lay in one line along 170 um and global routing overflowed over the strip. The spread mappers therefore lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
+The vertical channel between the bank columns is 11.664 um wide and the two horizontal channels 10.8 um high, under the specification's 12 um. The core sits 1.08 um inside the die on every side. The top's own logic sits in the channels and in margins of 12.96 um at the west and east edges, which carry the spread and drain wiring, and of 8.64 um at the north edge, which holds the network registers. The fold strip's flit pins stand 82 to a 10 um stretch of its north edge, so each noc pin is placed on the free M7 track nearest the strip pin that it feeds or is fed by, at least two tracks from the next. The 136 inbound pins then spread over about 26 um around that stretch, and the network registers sit between the two rows of pins. With a 2.16 um north margin the registers lay in one line along 170 um and global routing overflowed over the strip. The spread mappers therefore lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
 
 A bank partition is 125.280 x 62.640 um at 52% utilisation, twice as wide as high so that the top comes out at 1.4:1. Its five SRAMs stand upright side by side along the edge away from the crossbar, each with a 6 um pin-access gap on its pin side (west in the R0 copy) and a 1 um halo. The pipeline fills the rest, between the SRAMs and the request pins. The fold strip is 262.224 x 47.520 um, as wide as the two bank columns and their channel, with its four SRAMs in the middle of the north edge under the network pins, the drain pins east and the crossbar pins south. Partitions route on M1 to M6.
 
@@ -411,4 +411,4 @@ Bank outputs keep 180 ps, because a scan flip-flop, its QN inverter and the port
 Power grid
 ----------
 
-There is one supply pair, VDD and VSS. Partitions have rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and their M6 straps are the block pins. The SRAMs' horizontal M4 supply bars are crossed by the M5 straps. The top repeats the partition grid in the channels and adds M7 straps at 21.6 um, which join the partitions' M6 straps, and M8 and M9 straps at 25 um. The chip's bumps feed M9 at a 50 um pitch or closer, with pad-width feeds. The specification's 3% static drop is shared as 2.2% for the top grid and 0.8% within each partition, because the drops add.
+There is one supply pair, VDD and VSS. Partitions have rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and their M6 straps are the block pins. The SRAMs' horizontal M4 supply bars are crossed by the M5 straps. The top repeats the partition grid in the channels and margins and adds M7 straps at 21.6 um, which join the partitions' M6 straps, and M8 and M9 straps at 25 um. The chip's bumps feed M9 at a 50 um pitch or closer, with pad-width feeds. The specification's 3% static drop is shared as 2.2% for the top grid and 0.8% within each partition, because the drops add.

@@ -57,8 +57,8 @@ set place_density 0.65
 set scan_chains 8
 
 # NETWORK PINS
-# Each noc_in and noc_out pin stands on the M7 track nearest the fold
-# strip's pin that it feeds or is fed by, so that the network registers sit
+# Each noc_in and noc_out pin stands on the free M7 track nearest the fold
+# strip's pin that it feeds or is fed by, two tracks from the next, so that the network registers sit
 # in the north margin between the two and their wires run straight. Placed
 # by the pin placer instead, the pins followed the first placement of their
 # logic to the west, up to 75 um from the strip's pins, and the flit wiring

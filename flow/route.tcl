@@ -77,15 +77,15 @@ if {$setup_worst < -30.0} {
 
 # DETAILED ROUTE
 # Detailed routing runs on eight threads at every level, pinned so that a
-# run repeats. The bank came clean in five passes. The fold's fifth and
-# later passes each took 15 to 20 minutes on one thread for its last two
-# violations, so routing stops after six passes, and what is left goes on
-# to GDS, where sign-off's DRC judges it.
+# run repeats. The bank came clean in five passes and the fold in seven,
+# after two passes of 15 to 20 minutes on one thread at 2 violations.
+# Routing stops after eight passes, and what is left goes on to GDS, where
+# sign-off's DRC judges it.
 set_thread_count 8
 if {$partitions != {}} {
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 }
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 -droute_end_iter 6
+detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 10 -verbose 1 -droute_end_iter 8
 set violations [drt::detailed_route_num_drvs]
 
 # ANTENNAS
