@@ -130,3 +130,44 @@ The fold's hold misses at its bank return registers were read again on the globa
 The reference clock is the registers' mean arrival, 399.9 ps early and 463.5 ps late at SS with 5% OCV on a tree of 400 to 500 ps, and the return register is clocked 34 ps after the late mean. Hold repair adds no delay that would take setup below its margin, so the 71.6 ps of setup left no room for the 74 ps that hold needs at SS: this is why repair_timing inserted nothing on these paths. The return window is 704 ps wide (25 to 729 ps after the mean). Clocking the return registers at the mean would give back 34 ps at SS; the rest has to come from a shorter tree, or from a narrower window, since the top's return wires do not need the 549 ps that the budget gives them.
 
 The top was placed three more times while its global route was brought to convergence; runs/top-route.rst has the trials. With an 8.64 um north margin, each noc pin over its fold pin and M4 to M7 at full capacity, the global route has no overflow, and after repair setup at SS is -9.1 ps and hold at FF -42.7 ps. The hold misses are on input ports in the north margin, whose registers the tree clocks up to 105 ps after the mean. A detailed route of that global-route database, run from a copy with the route stage's commands, left 7,573 violations after its first pass.
+
+Fold to GDS and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fold's detailed route came clean in its seventh pass (12,111, 1,581, 1,027, 7, 2, 2 and 0 violations), so flow/route.tcl now stops after eight passes. Extracted, setup at SS is -61.7 ps (TNS -5,039 ps) and hold -65.2 ps at SS and -43.8 ps at FF, within 12 ps of global route. The final stage wrote the GDS, the LEF, one Liberty file a corner and the resolved SDCs. On the final database, the scan shift simulation passes on all eight chains (792 and 793 flops, 0.1% apart), the SLVT share is 12.4% and utilisation 60.5%.
+
+``signoff run signoff/hfu_fold.toml`` passed 22 checks, DRC, LVS, IR drop, gate simulation, bench, coverage and mutants among them, and failed five:
+
+.. code-block:: text
+
+   FAIL  structure    constant_output: drain_address[0], drain_address[1], drain_address[2], flit_out[135]
+                      unread_input: descriptors[109], descriptors[125], descriptors[156] ... 24 in all
+   FAIL  electrical   slew/func/SS: 48 pins over; worst clone6724/A 0.4992 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.061744 ns, _65115_/QN to u_send.u_low.u_macro/wdata_in[10]; 201 of 13097 endpoints miss
+                      hold/func/FF: -0.040522 ns, return_data[64] to returned_data[64]$_DFF_P_/D; 284 of 13097 endpoints miss
+   FAIL  clocks       port_skew/func/SS/clk: 0.07892 ns (at most 0.04545), clock_enable$_DFF_P_/CLK at 0.4822, mean 0.4033
+   FAIL  constrained  endpoints/func: 5 endpoints are unconstrained: _65126_/SI, u_receive.u_slots.received[0][0]$_SDFF_PN0_/SI ...
+
+The four constant outputs are by design: a drain line address has three zero bits at the bottom, and flit bit 135 is zero. signoff/hfu_fold.toml now allows them with those reasons. The rest stands in signoff/pending with its figure. The repeated run ended SIGNOFF OPEN, with every miss on the pending list. The slew misses sit on gates that timing repair cloned, the port skew on the root gate's enable register, which stands beside the gate at the clock entry, and the five unconstrained scan inputs have not been traced yet.
+
+=======================================  ===============
+fold figure (sign-off)                   value
+=======================================  ===============
+setup at SS, func                        -61.7 ps, 201 endpoints
+hold at FF, func                         -40.5 ps, 284 endpoints
+power at TT on the workload              19.85 mW
+cells, cell area                         43,999, 6,163 um2
+static IR drop VDD / VSS                 0.80% / 0.61%
+clock latency, port skew at SS           403, 78.9 ps
+DRC, LVS                                 clean
+=======================================  ===============
+
+.. image:: images/hfu_fold_routed.png
+
+The routed fold strip (M4 blue, M5 red, M6 green), with its four SRAMs in the middle of the north edge.
+
+Top against the final views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fold's final views in place, the top was built again from scan. After the tree and repair, setup at SS is -14.0 ps and hold -156.3 ps at SS and -117.4 ps at FF. After repair at global route (no overflow), setup is -15.2 ps and hold -172.0 ps at SS and -135.3 ps at FF, on one input, ``noc_in_flit[130]``, into its flit register. That register is clocked 136 ps after the mean at FF, and the same input feeds the epoch compare, whose setup leaves hold repair no room. With the fold's tree-stage views the worst hold at FF had been -42.7 ps. Detailed routing left 7,006 violations after its first pass and was in its second at landing, so the top has no GDS, and flat timing, idle power and the top's sign-off have not run.
+

@@ -20,3 +20,24 @@ hfu_bank,setup_slack_ns,0.009885
 hfu_bank,synth_cells,14253
 hfu_bank,timed_endpoints,18090
 hfu_bank,wire_length_um,116403
+hfu_fold,bench_busy_end_ns,2100
+hfu_fold,bench_busy_start_ns,257
+hfu_fold,bench_fold_cycles,969
+hfu_fold,bench_idle_end_ns,3002
+hfu_fold,bench_idle_start_ns,2638
+hfu_fold,bench_read_latency_max,7
+hfu_fold,bench_read_latency_min,7
+hfu_fold,bench_same_address_rate_x100,100
+hfu_fold,bench_spread_rate_x100,400
+hfu_fold,cell_area_um2,6162.63
+hfu_fold,core_area_um2,11796.5
+hfu_fold,die_area_um2,12460.9
+hfu_fold,excepted_endpoints,0
+hfu_fold,exceptions,1
+hfu_fold,hold_slack_ns,-0.06302
+hfu_fold,period_ns,0.909
+hfu_fold,power_mw,19.8513
+hfu_fold,setup_slack_ns,-0.061744
+hfu_fold,synth_cells,36694
+hfu_fold,timed_endpoints,27416
+hfu_fold,wire_length_um,261053

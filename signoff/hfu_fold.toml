@@ -31,6 +31,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["drain_address[0]", "drain_address[1]", "drain_address[2]"]
+reason = "the drain writes whole lines of eight points, so a line address has three zero bits at the bottom"
+
+[[allow]]
+what = "constant_output"
+names = ["flit_out[135]"]
+reason = "bit 135 of a flit is reserved and sent as zero"
+
 [power]
 workload = "test=workload"
 

@@ -8,7 +8,7 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS, and its sign-off run in both modes stands at SIGNOFF OPEN: every check passes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is in detailed routing, at 2 violations after its sixth pass, after a global route that is 73.2 ps short of setup and 63.6 ps short of hold at its return registers. The top is placed in a die of 290.304 x 207.360 um with an 8.64 um north margin for its network registers; its global route has no overflow, after repair it is 9.1 ps short of setup and 42.7 ps short of hold at FF, and a detailed route of it from a copy of that database was in its second pass. The top's GDS and sign-off wait for the fold's final views. runs/first-full-pass.rst and runs/top-route.rst have the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
+The design is not signed off. The bank partition is routed to GDS, and its sign-off run in both modes stands at SIGNOFF OPEN: every check passes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is routed to GDS. Its sign-off run stands at SIGNOFF OPEN: it passes 22 checks, DRC, LVS and IR drop among them, and misses setup by 61.7 ps (SRAM write paths), hold by 40.5 ps at FF (its return registers), clock slew on 48 pins, port skew on one register and five unconstrained scan inputs. The top is placed against the partitions' final views in a die of 290.304 x 207.360 um, with an 8.64 um north margin for its network registers. Its global route has no overflow, and after repair it is 15.2 ps short of setup and 135.3 ps short of hold at FF (noc inputs). Its detailed route was in its second pass at 7,006 violations, so the top has no GDS or sign-off run yet. runs/first-full-pass.rst and runs/top-route.rst have the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
 
 The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: the top's inbound flit register loads every cycle (commit 0d9dd46), because its enable from the noc ports became a clock gate enable that was 264.7 ps short after the tree.
 
@@ -18,12 +18,12 @@ The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a rep
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per partition | bank at sign-off: setup +9.9 ps, FF hold +6.6 ps; fold at global route: setup -73.2 ps, SS hold -63.6 ps; top at global route: setup -9.1 ps, FF hold -42.7 ps | runs/first-full-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per partition | bank at sign-off: setup +9.9 ps, FF hold +6.6 ps; fold at sign-off: setup -61.7 ps, FF hold -40.5 ps; top at global route: setup -15.2 ps, FF hold -135.3 ps | runs/first-full-pass.rst |
 | setup and hold, flat across both levels | not measured, the top is not routed | |
-| SLVT at most 25% of cells | bank 3.4% routed; fold 7.4%, top 4.7% as placed | scripts/vt_share.tcl, the flow's placement report |
+| SLVT at most 25% of cells | bank 3.4%, fold 12.4% routed; top 4.7% as placed | scripts/vt_share.tcl, the flow's placement report |
 | idle standard-cell power at most 15% of full load | not measured, the top is not routed | |
-| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.87% VDD, 0.65% VSS | signoff, hfu_bank |
-| clock skew at port registers | bank 30 ps at SS (limit 45 ps) | signoff, hfu_bank |
+| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.87% VDD, 0.65% VSS; fold 0.80% VDD, 0.61% VSS | signoff, hfu_bank and hfu_fold |
+| clock skew at port registers | bank 30 ps, fold 78.9 ps at SS (limit 45 ps) | signoff, hfu_bank and hfu_fold |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 98.7% branches | signoff coverage, top bench |
