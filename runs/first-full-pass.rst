@@ -169,5 +169,5 @@ The routed fold strip (M4 blue, M5 red, M6 green), with its four SRAMs in the mi
 Top against the final views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fold's final views in place, the top was built again from scan. After the tree and repair, setup at SS is -14.0 ps and hold -156.3 ps at SS and -117.4 ps at FF. After repair at global route (no overflow), setup is -15.2 ps and hold -172.0 ps at SS and -135.3 ps at FF, on one input, ``noc_in_flit[130]``, into its flit register. That register is clocked 136 ps after the mean at FF, and the same input feeds the epoch compare, whose setup leaves hold repair no room. With the fold's tree-stage views the worst hold at FF had been -42.7 ps. Detailed routing left 7,006 violations after its first pass and was in its second at landing, so the top has no GDS, and flat timing, idle power and the top's sign-off have not run.
+With the fold's final views in place, the top was built again from scan. After the tree and repair, setup at SS is -14.0 ps and hold -156.3 ps at SS and -117.4 ps at FF. After repair at global route (no overflow), setup is -15.2 ps and hold -172.0 ps at SS and -135.3 ps at FF, on one input, ``noc_in_flit[130]``, into its flit register. That register is clocked 136 ps after the mean at FF, and the same input feeds the epoch compare, whose setup leaves hold repair no room. With the fold's tree-stage views the worst hold at FF had been -42.7 ps. Detailed routing went 7,006, 917 and 608 violations in three passes and was still running at landing, so the top has no GDS, and flat timing, idle power and the top's sign-off have not run.
 

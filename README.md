@@ -8,7 +8,7 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. The bank partition is routed to GDS, and its sign-off run in both modes stands at SIGNOFF OPEN: every check passes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is routed to GDS. Its sign-off run stands at SIGNOFF OPEN: it passes 22 checks, DRC, LVS and IR drop among them, and misses setup by 61.7 ps (SRAM write paths), hold by 40.5 ps at FF (its return registers), clock slew on 48 pins, port skew on one register and five unconstrained scan inputs. The top is placed against the partitions' final views in a die of 290.304 x 207.360 um, with an 8.64 um north margin for its network registers. Its global route has no overflow, and after repair it is 15.2 ps short of setup and 135.3 ps short of hold at FF (noc inputs). Its detailed route was in its second pass at 7,006 violations, so the top has no GDS or sign-off run yet. runs/first-full-pass.rst and runs/top-route.rst have the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
+The design is not signed off. The bank partition is routed to GDS, and its sign-off run in both modes stands at SIGNOFF OPEN: every check passes except the static IR drop on VDD (0.87% against its 0.8% share). The fold partition is routed to GDS. Its sign-off run stands at SIGNOFF OPEN: it passes 22 checks, DRC, LVS and IR drop among them, and misses setup by 61.7 ps (SRAM write paths), hold by 40.5 ps at FF (its return registers), clock slew on 48 pins, port skew on one register and five unconstrained scan inputs. The top is placed against the partitions' final views in a die of 290.304 x 207.360 um, with an 8.64 um north margin for its network registers. Its global route has no overflow, and after repair it is 15.2 ps short of setup and 135.3 ps short of hold at FF (noc inputs). Its detailed route went 7,006, 917 and 608 violations in three passes and was still running at landing, so the top has no GDS or sign-off run yet. runs/first-full-pass.rst and runs/top-route.rst have the figures, the worst paths and what went unchecked, and signoff/pending lists the misses.
 
 The RTL was frozen at commit 3c80511. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: the top's inbound flit register loads every cycle (commit 0d9dd46), because its enable from the noc ports became a clock gate enable that was 264.7 ps short after the tree.
 
