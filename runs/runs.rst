@@ -30,6 +30,10 @@ second-pass            hfu_fold    tree       -41.7     -116       -39.9     -- 
 second-pass            hfu_fold    global     -57.4     -1,003     -43.5     0         --     6,166
 second-pass            roslyn_hfu  tree       +5.9      0.0        -28.0     --        --     2,928
 second-pass            roslyn_hfu  global     +0.5      0.0        -35.7     0         --     2,946
+second-pass            hfu_fold    routed     -66.0     -1,592     -48.8     0         0      6,166
+second-pass            hfu_fold    sign-off   -66.0     -1,589     -45.2     0         1      6,166
+second-pass            roslyn_hfu  routed     -5.2      -8         -18.6     0         20     2,946
+second-pass            roslyn_hfu  sign-off   -17.3     -188       -39.4     0         21     2,946
 =====================  ==========  =========  ========  =========  ========  ========  =====  ==========
 
-Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget), first-route.rst (the first clock trees and global routes), first-full-pass.rst (every level to GDS and sign-off, flat timing and the first ECO trial), top-route.rst (the top's north margin, noc pins and global-route capacity), second-pass.rst (every level rebuilt from synthesis on the frozen RTL, with the new grids, scan order and clock clusters). From first-route on, timing has propagated clocks. The top's overflow is from a five-iteration global route on a copy of its tree database; the flow's own run did not converge and was stopped. The top-route rows have the 8.64 um north margin, and the tree row's overflow is a five-iteration global route with 20% of M4 to M7 held back; the top's detailed route from a copy of its global-route database left 7,573 violations after its first pass. The top's sign-off DRC ran on 126 of its 630 windows, and its routed row counts the router's own violations.
+Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget), first-route.rst (the first clock trees and global routes), first-full-pass.rst (every level to GDS and sign-off, flat timing and the first ECO trial), top-route.rst (the top's north margin, noc pins and global-route capacity), second-pass.rst (every level rebuilt from synthesis on the frozen RTL, with the new grids, scan order and clock clusters). From first-route on, timing has propagated clocks. The top's overflow is from a five-iteration global route on a copy of its tree database; the flow's own run did not converge and was stopped. The top-route rows have the 8.64 um north margin, and the tree row's overflow is a five-iteration global route with 20% of M4 to M7 held back; the top's detailed route from a copy of its global-route database left 7,573 violations after its first pass. The top's sign-off DRC ran on 126 of its 630 windows in the first pass, and its routed rows count the router's own violations. The second pass's routed top row is timed on the partitions' tree-stage views; its sign-off row uses their final views, and in the second pass's sign-off rows DRC counts sign-off's routing-rule violations and the deck's markers (fold 1 and 0, top 20 and 1).

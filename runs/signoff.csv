@@ -20,47 +20,47 @@ hfu_bank,setup_slack_ns,0.007554
 hfu_bank,synth_cells,14253
 hfu_bank,timed_endpoints,18090
 hfu_bank,wire_length_um,116947
-hfu_fold,bench_busy_end_ns,2100
-hfu_fold,bench_busy_start_ns,257
-hfu_fold,bench_fold_cycles,969
-hfu_fold,bench_idle_end_ns,3002
-hfu_fold,bench_idle_start_ns,2638
+hfu_fold,bench_busy_end_ns,2116
+hfu_fold,bench_busy_start_ns,287
+hfu_fold,bench_fold_cycles,970
+hfu_fold,bench_idle_end_ns,3022
+hfu_fold,bench_idle_start_ns,2658
 hfu_fold,bench_read_latency_max,7
 hfu_fold,bench_read_latency_min,7
 hfu_fold,bench_same_address_rate_x100,100
 hfu_fold,bench_spread_rate_x100,400
-hfu_fold,cell_area_um2,6162.63
+hfu_fold,cell_area_um2,6165.84
 hfu_fold,core_area_um2,11796.5
 hfu_fold,die_area_um2,12460.9
 hfu_fold,excepted_endpoints,0
 hfu_fold,exceptions,1
-hfu_fold,hold_slack_ns,-0.06302
+hfu_fold,hold_slack_ns,-0.069158
 hfu_fold,period_ns,0.909
-hfu_fold,power_mw,19.8513
-hfu_fold,setup_slack_ns,-0.061744
-hfu_fold,synth_cells,36694
-hfu_fold,timed_endpoints,27416
-hfu_fold,wire_length_um,261053
-roslyn_hfu,bench_busy_end_ns,2100
-roslyn_hfu,bench_busy_start_ns,257
-roslyn_hfu,bench_fold_cycles,969
-roslyn_hfu,bench_idle_end_ns,3002
-roslyn_hfu,bench_idle_start_ns,2638
+hfu_fold,power_mw,19.6767
+hfu_fold,setup_slack_ns,-0.066018
+hfu_fold,synth_cells,36665
+hfu_fold,timed_endpoints,27418
+hfu_fold,wire_length_um,267853
+roslyn_hfu,bench_busy_end_ns,2116
+roslyn_hfu,bench_busy_start_ns,287
+roslyn_hfu,bench_fold_cycles,970
+roslyn_hfu,bench_idle_end_ns,3022
+roslyn_hfu,bench_idle_start_ns,2658
 roslyn_hfu,bench_read_latency_max,7
 roslyn_hfu,bench_read_latency_min,7
 roslyn_hfu,bench_same_address_rate_x100,100
 roslyn_hfu,bench_spread_rate_x100,400
-roslyn_hfu,cell_area_um2,2977.05
+roslyn_hfu,cell_area_um2,2945.67
 roslyn_hfu,core_area_um2,59127.1
 roslyn_hfu,die_area_um2,60197.4
-roslyn_hfu,excepted_endpoints,3254
+roslyn_hfu,excepted_endpoints,3252
 roslyn_hfu,exceptions,11
-roslyn_hfu,hold_slack_ns,-0.157022
+roslyn_hfu,hold_slack_ns,-0.050568
 roslyn_hfu,max_delays_ns,0.9
 roslyn_hfu,period_ns,0.909
-roslyn_hfu,power_mw,149.534
+roslyn_hfu,power_mw,128.471
 roslyn_hfu,read_latency_difference,0
-roslyn_hfu,setup_slack_ns,-3.38923
-roslyn_hfu,synth_cells,15081
-roslyn_hfu,timed_endpoints,20006
-roslyn_hfu,wire_length_um,240648
+roslyn_hfu,setup_slack_ns,-0.017295
+roslyn_hfu,synth_cells,15138
+roslyn_hfu,timed_endpoints,19986
+roslyn_hfu,wire_length_um,238426

@@ -8,14 +8,14 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst). The second pass (runs/second-pass.rst) rebuilds every level from synthesis on the frozen RTL, with denser power grids, the partitions' scan pins on the RTL's chains and smaller clusters in the top's clock tree.
+The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst), which rebuilt every level from synthesis on the frozen RTL, with denser power grids, the partitions' scan pins on the RTL's chains and smaller clusters in the top's clock tree.
 
 - The bank partition stands at SIGNOFF PASS, with all 27 checks passed (second pass). Its static drop fell to 0.31% with M5 straps at 2.7 um.
-- The fold partition's second-pass detailed route could not end within its session (2,504 violations after its first pass), so its last sign-off is the first pass's SIGNOFF OPEN: 23 checks passed, setup short by 61.7 ps (SRAM write paths), hold by 40.5 ps at FF (its return registers), data slew on 48 pins, port skew on one register, and five scan inputs behind a counter row that synthesis added. The RTL fix for the counter row and the slew margins at global route are in the second pass.
-- The top, in a die of 290.304 x 207.360 um, was in the sixth pass of its second-pass detailed route (27 violations) when the session ended. After its new tree and repair at global route it reads setup +0.5 ps and hold +3.5 ps at SS and -35.7 ps at FF, against -15.2, -172.0 and -135.3 ps in the first pass, on the partitions' tree-stage abstracts. Its last sign-off is the first pass's SIGNOFF FAIL on one shift-mode path that the SDC now constrains, with misses on hold and setup at the inbound flit registers, port skew, pclk slew, data slew, equivalence at seven partition scan pins, and static IR drop (12.1% against 2.2%). The second pass addresses the scan pins, the tree and the grid (M8 and M9 straps 1.8 um wide at 5.6 um).
-- Flat timing now runs in both modes, and in func mode it excludes an SI pin only where case analysis holds its flop's SE at 0. Its last run (first pass) missed hold on the inbound flit registers and boundary skew of up to 120 ps.
+- The fold partition ends SIGNOFF FAIL (second pass): 21 checks pass; setup misses by 66.0 ps (return-register paths into clock gate enables), hold by 69.2 ps at SS and 45.2 ps at FF (its bank return registers), data slew on 7 pins, clock slew 63.7 ps at TT on 8 pins, port skew 133 ps on 6 registers, one corner spacing on M3, and the RTL check, which finds no partner for two of the three received-count rows that synthesis names as one register. Its static drop is 0.36%.
+- The top ends SIGNOFF FAIL (second pass). Its detailed route left 20 violations after eight passes, all at the east edge of two banks, where sign-off finds 17 shorts and 3 spacings by the routing rules, 4 shorts in the traced layout and one V4 spacing by the deck. It was built against the partitions' tree-stage views: with the final views its hold misses by 50.6 ps at SS and 39.4 ps at FF on registers behind the fold's outputs, and the bank's final LEF reaches 0.228 um further than the one it was routed against. Static drop is 3.41% (12.1% in the first pass) against 2.2%.
+- Flat timing fails (setup -66.0 ps, the fold's own path; hold -59.9 ps at SS behind the fold's outputs); idle power is 12.95% of full load; the scan shift passes on every level's final netlist.
 
-signoff/pending lists every miss of the last sign-off run of each level with its cause.
+signoff/pending lists every miss of the last sign-off run of each level with its cause. The top's crossings miss came from a stale configuration entry, which is removed (runs/second-pass.rst).
 
 The RTL is frozen at commit f678f1d, which made the last changes that the first full pass called for. Later RTL changes need a reason from a report, a review or a failing test. The changes since the first freeze (commit 3c80511) are these.
 
@@ -32,17 +32,17 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (second pass); fold: setup -61.7 ps, FF hold -40.5 ps; top: setup -15.1 ps, FF hold -118.4 ps | signoff on each level, runs/first-full-pass.rst |
-| setup and hold, flat across both levels | setup -169.3 ps at SS (scan paths between partitions), hold -225.1 ps at SS and -155.3 ps at FF (inbound flit registers) | scripts/flat_timing.sh, runs/first-full-pass.rst |
-| SLVT at most 25% of cells | bank 3.4%, fold 12.4%, top 5.2%, routed | scripts/vt_share.tcl |
-| idle standard-cell power at most 15% of full load | 13.32% (4.57 of 34.34 mW at TT) | scripts/idle_power.sh on the sign-off netlists and parasitics |
-| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31% (second pass); fold 0.80% VDD, 0.61% VSS; top 12.11% VDD, 11.48% VSS | signoff on each level |
-| clock skew at port registers | bank 29.8 ps (second pass), fold 78.9 ps, top 73.6 ps at SS (limit 45 ps); at the partition boundaries -19 to +120 ps from each partition's mean at FF (limit 20 ps) | signoff on each level, scripts/flat_timing.sh |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps; fold: setup -66.0 ps, SS hold -69.2 ps, FF hold -45.2 ps; top: setup -17.3 ps, SS hold -50.6 ps, FF hold -39.4 ps | signoff on each level, runs/second-pass.rst |
+| setup and hold, flat across both levels | setup -66.0 ps at SS (the fold's return-register path), hold -59.9 ps at SS and -45.9 ps at FF (top registers behind fold outputs) | scripts/flat_timing.sh, runs/second-pass.rst |
+| SLVT at most 25% of cells | bank 3.4%, fold 11.3%, top 7.3%, routed | scripts/vt_share.tcl, runs/second-pass.rst |
+| idle standard-cell power at most 15% of full load | 12.95% (4.46 of 34.47 mW at TT) | scripts/idle_power.sh on the sign-off netlists and parasitics, runs/second-pass.rst |
+| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 3.41% VDD and 3.30% VSS | signoff on each level, runs/second-pass.rst |
+| clock skew at port registers | bank 29.8 ps, fold 133.3 ps, top 81.0 ps at SS (limit 45.5 ps); at the partition boundaries -24.5 to +96.4 ps from each partition's mean at FF (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/second-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 97.9% branches | signoff coverage, top bench |
 
-Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 36,698, top 15,018. The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing, the bank holds 18,984 cells and fills 60.5% of its core, the fold 43,999 cells at 60.5%, and the top's own 20,000 cells (2,977 um2) fill 20.3% of its channels and margins.
+Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 36,698, top 15,018. The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing (second pass), the bank holds 18,985 cells and fills 60.5% of its core, the fold 43,961 cells at 60.5%, and the top's own 19,729 cells (2,946 um2) fill 20.1% of its channels and margins.
 
 `signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level. Gate simulation passes on the bank's synthesised and final netlists. tests/link_race/run.sh runs the one bench run that looks inside the design (design review S1) on the RTL.
 
