@@ -47,7 +47,13 @@ module hfu_fold_receive_slots (
   end
 
   // WRITE SLOT
-  logic [5:0] received [3];   // flits of each phase so far, modulo 64
+  // Flits of each phase so far, modulo 64. Three named rows, not an array:
+  // synthesis writes an unpacked array of registers as one wide register
+  // under the first element's name, which leaves the rows without partners
+  // in a register-by-register comparison with the RTL.
+  logic [5:0] received_0;
+  logic [5:0] received_1;
+  logic [5:0] received_2;
   logic [5:0] write_base;
   logic [5:0] write_offset;
   logic [5:0] write_slot;
@@ -57,15 +63,15 @@ module hfu_fold_receive_slots (
     case (flit_phase)
       2'd0: begin
         write_base = base_slots[5:0];
-        write_offset = received[0];
+        write_offset = received_0;
       end
       2'd1: begin
         write_base = base_slots[11:6];
-        write_offset = received[1];
+        write_offset = received_1;
       end
       default: begin
         write_base = base_slots[17:12];
-        write_offset = received[2];
+        write_offset = received_2;
       end
     endcase
   end
@@ -76,17 +82,15 @@ module hfu_fold_receive_slots (
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      for (int p = 0; p < 3; p++) begin
-        received[p] <= 6'd0;
-      end
-    end else begin
+      received_0 <= 6'd0;
+      received_1 <= 6'd0;
+      received_2 <= 6'd0;
+    end else if (write_enable) begin
       // Each row under its own phase compare: an index by flit_phase would
       // give synthesis a fourth row for phase 3 that nothing writes.
-      for (int p = 0; p < 3; p++) begin
-        if (write_enable && flit_phase == 2'(p)) begin
-          received[p] <= received[p] + 6'd1;
-        end
-      end
+      if (flit_phase == 2'd0) received_0 <= received_0 + 6'd1;
+      if (flit_phase == 2'd1) received_1 <= received_1 + 6'd1;
+      if (flit_phase == 2'd2) received_2 <= received_2 + 6'd1;
     end
   end
 
