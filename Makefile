@@ -117,7 +117,7 @@ $(BUILD)/$(1)/place/done: $(BUILD)/$(1)/place/inputs.sha
 	touch $$@
 
 $(BUILD)/$(1)/abstract/inputs.sha: FORCE $(BUILD)/$(1)/cts/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/abstract.tcl flow/lef.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/cts/inputs.sha
 
 $(BUILD)/$(1)/abstract/done: $(BUILD)/$(1)/abstract/inputs.sha
@@ -162,7 +162,7 @@ $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco/inputs.sha
 # layout, so its cells may stay empty. The views are written one corner a
 # session, so that no corner's arcs leak into another's.
 $(BUILD)/$(1)/final/inputs.sha: FORCE $(BUILD)/$(1)/$(call routed_stage,$(1))/done $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/done)
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/final.tcl flow/gds.py flow/views.tcl flow/sdc.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/final.tcl flow/gds.py flow/views.tcl flow/lef.tcl flow/sdc.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/$(call routed_stage,$(1))/inputs.sha $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/final/inputs.sha)
 
 $(BUILD)/$(1)/final/done: $(BUILD)/$(1)/final/inputs.sha

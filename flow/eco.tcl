@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 set touched {}

@@ -36,3 +36,11 @@ set pdn_top_layer M6
 set max_utilisation 0.75
 set place_density 0.70
 set scan_chains 8
+
+# CLOCK TREE
+# Two thirds of the register clusters lie west of the SRAMs. With the
+# builder's default limit of 60% of the sinks on one side of a branch, the
+# first split sent west clusters to east branches, and one leaf net ran
+# 97 um back to its cluster, which the routed clock reached 133 ps after
+# the port registers' mean. At 80% every cluster joins a branch on its side.
+set cts_options {-clustering_unbalance_ratio 0.8}

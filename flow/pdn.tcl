@@ -58,11 +58,58 @@ if {$partitions == {}} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.228 0.228}
 
+  # BANK CENTRE STRAPS
+  # The static IR analysis draws each bank's current at the centres of its
+  # M6 supply straps, which all lie on the bank's vertical centre line. Two
+  # M7 pairs straddle each bank column's centre line, so that every such
+  # point has a V6 array within 1.2 um. Without them the top's drop was 3.41%,
+  # half of it in the last 5 um of the bank straps.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hfu_bank"} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  lassign [lsort -real -unique $centres] west east
+  set pitch [expr {$east - $west}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $pitch \
+    -offset [expr {$west - 0.4 - $core_x0}] -number_of_straps 2
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.856 -pitch $pitch \
+    -offset [expr {$west - 1.2 - $core_x0}] -number_of_straps 2 -starts_with POWER
+
   # PARTITION GRID
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {0 0 0 0}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 
 pdngen
+
+# M7 KEEP-OUT AT PARTITION EDGES
+# M7 is the only top layer over a partition, so a wire on a track along a
+# vertical edge can only drop beside it, into the partition's obstruction.
+# All 20 violations of the second detailed route were such drops at the
+# banks' east edge. The first free track is two tracks outside the edge,
+# where the M6 pad clears the obstruction. The strips are drawn after the
+# grid, since pdngen cuts its straps at an obstruction.
+if {$partitions != {}} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set inside [expr {round(1.0 * $dbu)}]
+  set outside [expr {round(0.032 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] sign {1 -1} {
+      set x0 [expr {$edge - $sign * $outside}]
+      set x1 [expr {$edge + $sign * $inside}]
+      odb::dbObstruction_create $block $m7 [expr {min($x0, $x1)}] [$box yMin] [expr {max($x0, $x1)}] [$box yMax]
+    }
+  }
+}
 
 write_db $stage_dir/pdn.odb

@@ -12,5 +12,6 @@ read_spef $stage_dir/final.spef
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $stage_dir/${level}_$corner.lib
 if {$corner == "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+  source $flow_dir/lef.tcl
+  write_partition_lef $stage_dir/$level.lef
 }
