@@ -44,3 +44,19 @@ set scan_chains 8
 # 97 um back to its cluster, which the routed clock reached 133 ps after
 # the port registers' mean. At 80% every cluster joins a branch on its side.
 set cts_options {-clustering_unbalance_ratio 0.8}
+
+# DETAILED PLACEMENT
+# The SRAMs fill the middle of the strip from 17.4 um up to the north edge,
+# with no rows between them. A repeater that repair puts on a net crossing
+# them can lie 33 um from the nearest site, past the legaliser's default
+# search of 500 sites and 100 rows, and one did (wire11373 at 132.6, 46.4 um).
+# Every legalisation here searches 40 um across and 35 um up and down.
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_default] eq ""} {
+  rename detailed_placement detailed_placement_default
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {40 35}
+    }
+    detailed_placement_default {*}$args
+  }
+}
