@@ -34,6 +34,12 @@ second-pass            hfu_fold    routed     -66.0     -1,592     -48.8     0  
 second-pass            hfu_fold    sign-off   -66.0     -1,589     -45.2     0         1      6,166
 second-pass            roslyn_hfu  routed     -5.2      -8         -18.6     0         20     2,946
 second-pass            roslyn_hfu  sign-off   -17.3     -188       -39.4     0         21     2,946
+third-pass             hfu_bank    sign-off   +7.6      0.0        +7.1      0         0      3,079
+third-pass             hfu_fold    tree       -53.0     -361       -46.7     --        --     6,180
+third-pass             hfu_fold    global     -56.0     -1,516     -60.5     0         --     6,218
+third-pass             roslyn_hfu  tree       -11.0     -11        -26.4     --        --     2,956
+third-pass             roslyn_hfu  global     -8.2      -51        -32.6     0         --     2,978
+third-pass             roslyn_hfu  routed     -15.9     -32        -25.0     0         0      2,978
 =====================  ==========  =========  ========  =========  ========  ========  =====  ==========
 
-Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget), first-route.rst (the first clock trees and global routes), first-full-pass.rst (every level to GDS and sign-off, flat timing and the first ECO trial), top-route.rst (the top's north margin, noc pins and global-route capacity), second-pass.rst (every level rebuilt from synthesis on the frozen RTL, with the new grids, scan order and clock clusters). From first-route on, timing has propagated clocks. The top's overflow is from a five-iteration global route on a copy of its tree database; the flow's own run did not converge and was stopped. The top-route rows have the 8.64 um north margin, and the tree row's overflow is a five-iteration global route with 20% of M4 to M7 held back; the top's detailed route from a copy of its global-route database left 7,573 violations after its first pass. The top's sign-off DRC ran on 126 of its 630 windows in the first pass, and its routed rows count the router's own violations. The second pass's routed top row is timed on the partitions' tree-stage views; its sign-off row uses their final views, and in the second pass's sign-off rows DRC counts sign-off's routing-rule violations and the deck's markers (fold 1 and 0, top 20 and 1).
+Records: first-placement.rst (first synthesis, the first placement of every level and the queue depth), fold-budget.rst (the fold's output budget), first-route.rst (the first clock trees and global routes), first-full-pass.rst (every level to GDS and sign-off, flat timing and the first ECO trial), top-route.rst (the top's north margin, noc pins and global-route capacity), second-pass.rst (every level rebuilt from synthesis on the frozen RTL, with the new grids, scan order and clock clusters), third-pass.rst (the fold rebuilt with named received rows and a new tree, and a top trial with the bank centre-line M7 pairs and the edge strips). From first-route on, timing has propagated clocks. The top's overflow is from a five-iteration global route on a copy of its tree database; the flow's own run did not converge and was stopped. The top-route rows have the 8.64 um north margin, and the tree row's overflow is a five-iteration global route with 20% of M4 to M7 held back; the top's detailed route from a copy of its global-route database left 7,573 violations after its first pass. The top's sign-off DRC ran on 126 of its 630 windows in the first pass, and its routed rows count the router's own violations. The second pass's routed top row is timed on the partitions' tree-stage views; its sign-off row uses their final views, and in the second pass's sign-off rows DRC counts sign-off's routing-rule violations and the deck's markers (fold 1 and 0, top 20 and 1). The third pass's top rows are a trial against the fold's tree-stage abstract, and its routed row counts the router's own violations.

@@ -8,14 +8,14 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst), which rebuilt every level from synthesis on the frozen RTL, with denser power grids, the partitions' scan pins on the RTL's chains and smaller clusters in the top's clock tree.
+The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answers the second pass's misses at their causes. It rebuilds the fold from synthesis and tries the top's new grid and edge strips in a build against the fold's first tree of this pass.
 
-- The bank partition stands at SIGNOFF PASS, with all 27 checks passed (second pass). Its static drop fell to 0.31% with M5 straps at 2.7 um.
-- The fold partition ends SIGNOFF FAIL (second pass): 21 checks pass; setup misses by 66.0 ps (return-register paths into clock gate enables), hold by 69.2 ps at SS and 45.2 ps at FF (its bank return registers), data slew on 7 pins, clock slew 63.7 ps at TT on 8 pins, port skew 133 ps on 6 registers, one corner spacing on M3, and the RTL check, which finds no partner for two of the three received-count rows that synthesis names as one register. Its static drop is 0.36%.
-- The top ends SIGNOFF FAIL (second pass). Its detailed route left 20 violations after eight passes, all at the east edge of two banks, where sign-off finds 17 shorts and 3 spacings by the routing rules, 4 shorts in the traced layout and one V4 spacing by the deck. It was built against the partitions' tree-stage views: with the final views its hold misses by 50.6 ps at SS and 39.4 ps at FF on registers behind the fold's outputs, and the bank's final LEF reaches 0.228 um further than the one it was routed against. Static drop is 3.41% (12.1% in the first pass) against 2.2%.
-- Flat timing fails (setup -66.0 ps, the fold's own path; hold -59.9 ps at SS behind the fold's outputs); idle power is 12.95% of full load; the scan shift passes on every level's final netlist.
+- The bank partition stands at SIGNOFF PASS, with all 27 checks passed on its final views of the third pass, whose LEF now covers the full outline and equals its placed abstract.
+- The fold partition's last sign-off run (second pass) ends SIGNOFF FAIL with 21 checks passed. In the third pass its received-count rows are named registers, and the rtl check passes on its placed database. Its new tree clocks the return registers 15.5 to 46.2 ps after the mean at SS, where the second pass's routed tree clocked them 98 ps late, but hold at the return ports still misses by 88.0 ps at SS and 60.5 ps at FF at global route. It was in detailed routing when this status was written.
+- The top's last sign-off run (second pass) ends SIGNOFF FAIL with 15 checks passed. Its grid now has M7 pairs on the bank columns' centre lines (static drop estimated at 1.97% against 2.2%, from 3.41%), and M7 keep-out strips at the partition edges where its 20 routing violations were. Its trial build, against the fold's tree-stage abstract, routed clean in seven detailed-route passes, with setup -15.9 ps at SS and hold -25.0 ps at FF, and our IR estimate on it is 1.97% on VDD. It is to be built again against the fold's final views.
+- Flat timing fails (setup -66.0 ps, the fold's own path; hold -59.9 ps at SS behind the fold's outputs, second pass); idle power is 12.95% of full load; the scan shift passes on every level's final netlist.
 
-signoff/pending lists every miss of the last sign-off run of each level with its cause. The top's crossings miss came from a stale configuration entry, which is removed (runs/second-pass.rst).
+signoff/pending lists every miss of the last sign-off run of each level with its cause, except the fold's two rtl rows, which went with the RTL change of commit 56ba4d0 because the rtl check passes on the new netlist. The top's crossings miss came from a stale configuration entry, which is removed (runs/second-pass.rst).
 
 The RTL is frozen at commit f678f1d, which made the last changes that the first full pass called for. Later RTL changes need a reason from a report, a review or a failing test. The changes since the first freeze (commit 3c80511) are these.
 
