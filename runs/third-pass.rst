@@ -74,6 +74,8 @@ global route, repaired         -56.0           -88.0           -60.5
 
 The tree's setup misses before repair are clock gate enables, whose gates are clocked about 190 ps ahead of the registers that drive them. The hold misses that repair leaves are the bank return registers again. On the tree database, with placement parasitics, these registers are clocked 15.5 to 46.2 ps after the mean at SS and 12.0 to 35.0 ps after it at FF, against 98 ps in the second pass's routed layout. Their leaf buffers on the south edge, from x = 84 to 148 um, hang 50 to 69 um from their level-3 buffers, because the tree's first split leaves no branch point in the middle of the strip. A trial with clusters of at most 10 sinks within 30 um gave the same figures (11.6 to 50.9 ps at SS).
 
+The lateness is not local to the return registers. On the same database, the leaves of the whole ungated register tree average 22 to 46 ps after the mean of all registers, which the gated registers behind their clock gates pull earlier. The builder's latency balancing put a chain of delay buffers in front of that tree. With one of them bypassed on a copy, the return registers moved to -3.3 to +27.4 ps, and with two to -23.1 to +7.6 ps. Moving the late leaves one level up instead made them later (up to +63.9 ps), because their wires grew. The next build is to trim that chain after the tree, which is a change to the clock tree stage that the bank shares. A first trial of such a step on a copy, which bypasses a delay buffer while the registers behind it come closer to the mean, took the ungated tree from +34.3 to -4.3 ps in two steps, but stopped without a message partway through the gated trees, so it is not in the flow.
+
 The return ports have 25 ps of minimum input delay at every corner and 729 ps of maximum. At SS the path from the port has 90.5 ps of setup slack on the tree database, and hold repair would need about as much delay, so it adds none. In the second pass's flat timing (our own sta session on the sign-off netlists and parasitics), the 284 return register inputs held by at least +29.2 ps at FF and +120.7 ps at SS. The worst path at FF runs from a bank's return register (clock to output 31.9 ps, its inverter 8.8 ps and port buffer 20.9 ps) through 48.2 ps of wire and the fold's port buffer. So the partition's own hold miss at these ports comes from a budget that takes no wire and the fast corner's clock to output at every corner, together with registers clocked late.
 
 Top grid and edges
@@ -124,7 +126,7 @@ The ECO stage ran on a copy of the bank's routed database, on three threads. Rep
 What was not run
 ----------------
 
-- The fold's detailed route had not ended when this record was written, and its final stage is set to follow. Neither the fold nor the top trial went through a final stage or sign-off in this pass.
+- The fold's detailed route had not ended when this record was written (13,640, 2,129 and 1,567 violations after its first three passes, against 14,694, 2,504 and 1,922 in the second pass), and its final stage is set to follow. Neither the fold nor the top trial went through a final stage or sign-off in this pass.
 - The top trial is built against the fold's abstract from the first tree of this pass, which the rebuilt fold replaces. Its layout is a trial of the grid and the strips, and the top is to be built again against the fold's final views.
 - The IR figures for the new top grid are our own estimates, not sign-off.
 - Flat timing, idle power and the scan shift were not run on this pass's layouts.
