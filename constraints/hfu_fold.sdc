@@ -49,9 +49,12 @@ set_input_delay {*}$outside -min 25 $top_inputs
 
 # BANK RETURNS
 # Each bank's return register drives its pins directly, 180 ps after the
-# clock, and the wire across the die gets 549 ps. The return register here
-# keeps 150 ps for its port buffer and setup.
-set_input_delay {*}$outside -max [expr {$period - 30 - 150}] $returns
+# clock, and the wire across the die gets 449 ps. The return register here
+# keeps 250 ps for its port buffer, setup and the hold delay in front of it.
+# Its hold check counts from the 25 ps minimum and its register is clocked at
+# the end of the longest tree. With 150 ps its setup and hold slacks at SS
+# summed to -0.5 to 4.4 ps, and repair could add no delay.
+set_input_delay {*}$outside -max [expr {$period - 30 - 250}] $returns
 set_input_delay {*}$outside -min 25 $returns
 
 # REQUESTS

@@ -402,11 +402,11 @@ fold request to top mapper register    180 ps      699 ps   the mapper's shell i
 other partition outputs to a top       400 ps      479 ps   the top register sits beside the pins, behind
 register (flits, credits, drain,                            at most one gate
 status, bank credits and flags)
-bank return to fold return register    bank 180,   549 ps   the wire crosses the die from the far bank
-                                       fold 150
+bank return to fold return register    bank 180,   449 ps   the wire crosses the die from the far bank
+                                       fold 250
 =====================================  ==========  =======  ===========================================
 
-Bank outputs keep 180 ps, because a scan flip-flop, its QN inverter and the port buffer take about 160 ps. The minimum input delay of 25 ps is a scan flip-flop's clock-to-output at the fast corner. The partition configurations hold these budgets as their port limits. In mode shift the same budgets apply, except that a bank's ``scan_out`` keeps 1 ns of the 10 ns cycle, because a chain end can lie anywhere in the partition.
+Bank outputs keep 180 ps, because a scan flip-flop, its QN inverter and the port buffer take about 160 ps. The minimum input delay of 25 ps is a scan flip-flop's clock-to-output at the fast corner. The fold's return registers keep 250 ps, because their hold check also counts from that minimum and they need hold delay in front of them. With 150 ps, the setup and hold slacks of these paths at SS summed to between -0.5 and 4.4 ps in the fold's third build at global route, which left repair no room for the 60 ps that hold at FF needed. The partition configurations hold these budgets as their port limits. In mode shift the same budgets apply, except that a bank's ``scan_out`` keeps 1 ns of the 10 ns cycle, because a chain end can lie anywhere in the partition.
 
 Power grid
 ----------

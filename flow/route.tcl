@@ -104,12 +104,15 @@ if {!$resume && $setup_worst < -30.0} {
 }
 
 # DETAILED ROUTE
-# Detailed routing runs on eight threads at every level, pinned so that a
-# run repeats. The bank came clean in five passes and the fold in seven,
-# after two passes of 15 to 20 minutes on one thread at 2 violations.
-# Routing stops after eight passes, and what is left goes on to GDS, where
-# sign-off's DRC judges it.
-set_thread_count 8
+# Detailed routing runs on a thread count pinned for each level, eight
+# unless the level sets route_threads, so that a run repeats. The bank came
+# clean in five passes and the fold in seven, after two passes of 15 to 20
+# minutes on one thread at 2 violations. Routing stops after eight passes,
+# and what is left goes on to GDS, where sign-off's DRC judges it.
+if {![info exists route_threads]} {
+  set route_threads 8
+}
+set_thread_count $route_threads
 if {$partitions != {}} {
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 }

@@ -71,7 +71,7 @@ workload = "test=workload"
 [[timing.port]]
 name = "return_*"
 modes = ["func"]
-input_ns = [0.025, 0.729]
+input_ns = [0.025, 0.629]
 
 [[timing.port]]
 name = ["accumulate_request_*", "read_request_*"]
