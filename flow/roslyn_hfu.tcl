@@ -190,6 +190,13 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
   }
 }
 
+# REPAIR AT GLOBAL ROUTE
+# Crossbar nets run up to 230 um along the horizontal channel. In the trial
+# top, 44 pins were over the 0.32 ns slew limit at SS once extracted, up to
+# 0.415 ns, most of them on two-pin nets from one BUFx2 across 214 um, which
+# repair at global route had passed with its 20% margin.
+set route_repair_options {-max_wire_length 80}
+
 # NETWORK PINS
 # Each noc_in and noc_out pin stands on the free M7 track nearest the fold
 # strip's pin that it feeds or is fed by, two tracks from the next, so that the network registers sit
