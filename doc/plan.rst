@@ -248,7 +248,8 @@ scan_in[7:0], scan_out[7:0]        in,  chains
                                    out
 start                              in   pulse that starts a fold
 epoch                              in   epoch of the fold, stable while busy
-descriptors[377:0]                 in   descriptor n in bits 63n+62:63n, stable while busy
+descriptors[377:0]                 in   descriptor n in bits 63n+62:63n, stable from the cycle
+                                        before start until done
 busy                               out  from the cycle after start until done
 phase[1:0]                         out  receive phase
 flit_in_valid, flit_in[135:0]      in   inbound flit, already filtered for epoch and busy

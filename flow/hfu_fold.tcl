@@ -173,7 +173,12 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
 }
 
 # ROUTING
-# Each detailed routing pass takes 30 to 40 minutes on eight threads here.
+# In the second pass's routed strip, every data pin over the 0.32 ns slew
+# limit at SS sat on a net of 78 to 117 um from a BUFx2 or an AO21x1, which
+# repair at global route had passed with its 20% margin. Repair there
+# buffers every wire over 60 um. Each detailed routing pass takes 30 to 40
+# minutes on eight threads here.
+set route_repair_options {-max_wire_length 60}
 set route_threads 12
 
 # DETAILED PLACEMENT

@@ -13,14 +13,18 @@ module hfu_fold_receive_credit (
 );
 
   // WALK SIZES
-  // One multiplier pair works through the phases in turn, so phase p is known from the cycle p + 2 after the start.
+  // The row products of all three phases are registered every cycle, because
+  // the descriptors are stable from the cycle before the start. One multiplier
+  // for the point counts then works through the phases in turn, so phase p is
+  // known from the cycle p + 2 after the start.
   logic [4:0]  count_z [3];
   logic [4:0]  count_y [3];
   logic [4:0]  count_x [3];
+  logic [32:0] row_products;     // phase p in 11p+10:11p
+  logic [17:0] phase_planes;     // phase p in 6p+5:6p
   logic [2:0]  row_turn;         // phase whose point count is formed, one-hot
-  logic [4:0]  turn_z;
-  logic [4:0]  turn_y;
-  logic [4:0]  turn_x;
+  logic [10:0] turn_points;
+  logic [5:0]  turn_planes;
   logic [10:0] row_points;
   logic [5:0]  plane_count;
   logic [15:0] points [3];
@@ -34,19 +38,23 @@ module hfu_fold_receive_credit (
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      row_products[11 * p +: 11] <= ({6'd0, count_z[p]} + 11'd1) * ({6'd0, count_y[p]} + 11'd1);
+      phase_planes[6 * p +: 6] <= {1'b0, count_x[p]} + 6'd1;
+    end
+  end
+
   always_comb begin
     if (start) begin
-      turn_z = count_z[0];
-      turn_y = count_y[0];
-      turn_x = count_x[0];
+      turn_points = row_products[10:0];
+      turn_planes = phase_planes[5:0];
     end else if (row_turn[0]) begin
-      turn_z = count_z[1];
-      turn_y = count_y[1];
-      turn_x = count_x[1];
+      turn_points = row_products[21:11];
+      turn_planes = phase_planes[11:6];
     end else begin
-      turn_z = count_z[2];
-      turn_y = count_y[2];
-      turn_x = count_x[2];
+      turn_points = row_products[32:22];
+      turn_planes = phase_planes[17:12];
     end
   end
 
@@ -60,8 +68,8 @@ module hfu_fold_receive_credit (
 
   always_ff @(posedge clk) begin
     if (start || row_turn[1:0] != 2'd0) begin
-      row_points <= ({6'd0, turn_z} + 11'd1) * ({6'd0, turn_y} + 11'd1);
-      plane_count <= {1'b0, turn_x} + 6'd1;
+      row_points <= turn_points;
+      plane_count <= turn_planes;
     end
   end
 
