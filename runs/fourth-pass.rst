@@ -1,0 +1,84 @@
+Fourth pass
+===========
+
+The fourth pass closes the fold's hold misses at its return ports and its setup misses in the credit counter, and prepares the top's clock and repair settings on the third pass's top trial. The bank keeps its routed layout.
+
+Changes
+-------
+
+- Fold port budget: the fold keeps 250 ps of the bank return cycle, and the wire across the die 449 ps (constraints and port limit), see below.
+- Fold clock tree: the tree builder's delay chains are trimmed after the tree (``flow/hfu_fold.tcl``), see below.
+- RTL (``hfu_fold_receive_credit``): the row products of the three receive phases are registered every cycle, and the fold's descriptors are stable from the cycle before the start, see below.
+- Route stage: a level can pass its own options to repair at global route (``route_repair_options``) and pin its own detailed-routing thread count (``route_threads``, eight by default). The fold buffers wires over 60 um and routes on twelve threads, and the top buffers wires over 80 um.
+- Top clock tree: every pclk net that drives registers hands them to cluster buffers after the tree, see below.
+
+The route stage's script changed, but the bank's commands did not (no repair options, eight threads), so the stamps of the bank's route and final stages were renewed without a rerun.
+
+Fold return budget
+------------------
+
+At global route of the fourth fold build, before this change, the setup and hold slacks of every return path at SS summed to between -0.5 and +4.4 ps. Our own session on the global-route database (``find_timing_paths`` from each ``return_*`` port) gave these worst cases.
+
+=====================  =============  ============  ============
+port                   setup SS (ps)  hold SS (ps)  hold FF (ps)
+=====================  =============  ============  ============
+``return_data[132]``   +92.4          -88.0         -60.5
+``return_data[191]``   +29.1          -28.3         -19.4
+``return_valid[1]``    +47.5          -48.0         -38.0
+=====================  =============  ============  ============
+
+The window is that narrow because the input's reference is the registers' mean clock arrival, which earns no reconvergence credit, so 5% of both latencies (about 430 ps each at SS) is lost on each side. Repair could therefore add no hold delay. The bank still keeps 180 ps for its return register, and the fold's share grows from 150 to 250 ps, which leaves 449 ps of wire. In the third pass's routed top trial, the latest bank return reached a fold pin 314 ps after the top registers' mean clock arrival at SS (``return_data[241]``, our own session), against the 629 ps that the budget now allows outside the fold.
+
+Delay chain trim
+----------------
+
+The tree builder balances the registers behind clock gates against the ungated ones with chains of delay buffers, and on this strip it overshoots. After the tree, each chain now loses its last buffer for as long as that brings the registers behind it nearer the mean of all registers at SS. On the third pass's tree database the step took the ungated tree from +34.3 to -5.0 ps in two buffers, and the return registers from +15.5..+46.2 to -23.3..+7.4 ps, in 106 s. Each step times only the registers behind the chain, because a full placement estimate takes 14 s here and moves an arrival by under 1 ps.
+
+Fold, fourth build
+------------------
+
+The fold was built from synthesis with the new budget and the trim, and stopped after global route for the RTL change below. The trim bypassed four buffers (the ungated tree from +24.5 to +5.4 ps).
+
+=============================  ==============  ==============  ==============
+stage                          SS setup (ps)   SS hold (ps)    FF hold (ps)
+=============================  ==============  ==============  ==============
+tree, before repair            -210.7          -46.9           -45.9
+tree, repaired                 -51.7           -4.0            -3.0
+global route                   -68.3           -0.8            -9.3
+global route, repaired         -61.8           +9.3            +4.6
+=============================  ==============  ==============  ==============
+
+Hold is met at both corners, against -88.0 and -60.5 ps at the same stage of the third build. The only setup misses left after repair ended in the credit counter's ``row_points``, from ``descriptors`` (-61.8 ps) and from ``start`` (-33.0 ps). The path is the phase select, two increments and a 6 x 6 multiplier, behind a 300 ps input budget::
+
+    descriptors[330] (in)                    767.2
+    input508/Y (BUFx12f)                     786.2
+    ...  phase select (AND2, AO21, AND2, AO21)  873.0
+    ...  increments and multiplier           1271.0
+    u_receive.u_credit.row_points[9]/D       1299.7
+    data required time                       1248.0
+    slack                                    -51.7 (tree, repaired)
+
+Credit counter
+--------------
+
+The top captures the descriptors into the core clock domain under the synchronised start write and starts the fold at least four quiet cycles later, so they are stable for at least five cycles before the fold's start. The fold now registers the row product and plane count of all three phases every cycle, and the phase select picks a registered product. Phase p is still known in cycle p + 2 after the start, so the credits leave in the same cycles. The fold's port table in the plan states the new condition. On the RTL, ``signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants`` passes the bench (15 runs) and coverage.
+
+Top clock and repair
+--------------------
+
+The third pass's top trial showed two faults that its sign-off would have reported, both measured in our own sessions on its routed database and SPEF.
+
+pclk's 163 ungated registers lie under the tree builder's threshold of 200 sinks for clustering, so its H-tree drove them directly, and the tree's branch points were legalised around the partitions. Seven pclk leaf buffers stood 70 to 117 um from their registers, and 562 pclk clock pins had up to 167 ps of slew at TT, against 60 ps. Every pclk net that drives registers now hands them to cluster buffers after the tree, in groups of up to 12 within 25 um, so every pclk register gains the same one level. On the trial's tree database (placement parasitics) this took 141 pins over 60 ps, worst 190 ps, to none, worst 29.7 ps, with 83 buffers on 66 nets. pclk's mean latency grew by 19.5 ps. Moving only the far leaf buffers onto their registers left 48 pins over, because some leaves spread their registers over 70 um.
+
+Extracted, 44 pins of the trial were over the 0.32 ns slew limit at SS, up to 0.415 ns. They sit on crossbar nets along the horizontal channel, such as two-pin nets from one BUFx2 across 214 um, which repair at global route had passed with its 20% margin. The top's repair at global route now buffers every wire over 80 um.
+
+Clocks of the trial's top registers on port paths, measured against the mean of all top registers, lay within -38.3 to +51.6 ps at SS (8 of 1,205 over 45.5 ps) and within -19.3 to +47.4 ps at FF, against 280 over in the second pass. This is our own count of the registers reached from the data ports, not sign-off's.
+
+What was not run
+----------------
+
+- Mutants on the new RTL were still running when this record was written.
+- The fold's fifth build, with the RTL change and the wire-length repair, had not reached detailed routing.
+- The top was not built again. Its new settings were tried only on the third pass's trial databases.
+- Flat timing, idle power and the scan shift were not run on this pass's layouts.
+- ``make signoff`` has not been run from a clean checkout as one command.

@@ -26,6 +26,7 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | f678f1d | flit bit 135 and `drain_addr[2:0]` are constants at the top | the top registered fold pins that are tied low and have no timing arc, four endpoints timed in no mode (top sign-off) |
 | f678f1d | the command and status toggles pass one stage more than the reset-link request | a reset could replay the last command or pass a stale status snapshot (design review S1, run `link_race`) |
 | 56ba4d0 | the fold's three received-count rows are three named registers instead of an unpacked array | synthesis wrote the array as one 18-bit register under row 0's name, so the register-by-register comparison with the RTL left 567 registers and 144 SRAM inputs unproved (fold sign-off, rtl); the rtl check on the placed database of the new netlist proves all registers and SRAM inputs |
+| e3eac2e | the fold's credit counter registers the row product and plane count of every receive phase in every cycle, and the descriptors are stable from the cycle before the fold's start | the path from the descriptors and the start through the phase select and multiplier to `row_points` missed setup by 61.8 ps at the fold's global route (runs/fourth-pass.rst) |
 
 | target (specification) | measured | from |
 | --- | --- | --- |
