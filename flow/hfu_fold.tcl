@@ -45,6 +45,13 @@ set scan_chains 8
 # the port registers' mean. At 80% every cluster joins a branch on its side.
 set cts_options {-clustering_unbalance_ratio 0.8}
 
+# CLOCK CLUSTERS
+# The flit output registers behind their clock gate number under the
+# builder's clustering threshold, and the H-tree legalised their leaf buffers
+# below the SRAMs, up to 45 um from registers at the north edge. On the fifth
+# build's tree, 101 clock pins were over 60 ps of slew at TT, up to 115 ps.
+source $flow_dir/clock_clusters.tcl
+
 # DELAY CHAIN TRIM
 # The builder balances the registers behind clock gates against the ungated
 # ones with chains of delay buffers, on its own wire estimate. Here the chain
@@ -128,16 +135,23 @@ proc trim_delay_chains {} {
 
   set chain_ends {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set input [$inst findITerm A]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![string match delaybuf* [$inst getName]]
-        && [delay_buffer_driving $input] != "NULL"} {
-      lappend chain_ends $inst
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![string match delaybuf* [$inst getName]]} {
+      set pins {A Y}
+    } elseif {[string match ICG* $master]} {
+      set pins {CLK GCLK}
+    } else {
+      continue
+    }
+    if {[delay_buffer_driving [$inst findITerm [lindex $pins 0]]] != "NULL"} {
+      lappend chain_ends [list $inst {*}$pins]
     }
   }
 
-  foreach inst $chain_ends {
-    set input [$inst findITerm A]
-    set registers [tree_registers [[$inst findITerm Y] getNet]]
+  foreach chain_end $chain_ends {
+    lassign $chain_end inst input_pin output_pin
+    set input [$inst findITerm $input_pin]
+    set registers [tree_registers [[$inst findITerm $output_pin] getNet]]
     if {![llength $registers]} {
       continue
     }
@@ -168,6 +182,7 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
   rename clock_tree_synthesis clock_tree_synthesis_default
   proc clock_tree_synthesis {args} {
     clock_tree_synthesis_default {*}$args
+    cluster_unclustered_trees clk
     trim_delay_chains
   }
 }
@@ -175,10 +190,12 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
 # ROUTING
 # In the second pass's routed strip, every data pin over the 0.32 ns slew
 # limit at SS sat on a net of 78 to 117 um from a BUFx2 or an AO21x1, which
-# repair at global route had passed with its 20% margin. Repair there
-# buffers every wire over 60 um. Each detailed routing pass takes 30 to 40
-# minutes on eight threads here.
-set route_repair_options {-max_wire_length 60}
+# repair at global route had passed with its 20% margin. Repair there keeps
+# a 40% margin. Buffering every wire over 60 um instead put repeaters on the
+# clock gate enables that cross the strip, and setup at global route fell
+# from -63.9 to -184.0 ps after repair. Each detailed routing pass takes 30
+# to 40 minutes on eight threads here.
+set route_repair_options {-slew_margin 40 -cap_margin 10}
 set route_threads 12
 
 # DETAILED PLACEMENT

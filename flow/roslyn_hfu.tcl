@@ -66,127 +66,17 @@ set scan_chains 8
 set cts_options {-sink_clustering_size 12 -sink_clustering_max_diameter 25 -balance_levels}
 
 # PCLK CLUSTERS
-# The builder clusters the registers of a clock net only above 200 sinks, and
-# pclk's ungated net has 163, so its H-tree drives them directly and its
-# branch points are legalised around the partitions. In the trial top, pclk
-# leaf nets ran 70 to 117 um from their buffers, and their clock pins saw up
-# to 167 ps of slew at TT. After the tree, every pclk net that drives
-# registers hands them to buffers of their own, in groups of up to 12 within
-# 25 um, as the builder does for clk. Every pclk register gains the same one
-# level, so the gated and ungated registers stay balanced.
-set cluster_clocks {pclk}
-
-proc register_groups {sinks} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {25 * $dbu}]
-  set groups {}
-  while {[llength $sinks]} {
-    set x_sum 0
-    set y_sum 0
-    foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] x y
-      incr x_sum $x
-      incr y_sum $y
-    }
-    set centre_x [expr {$x_sum / [llength $sinks]}]
-    set centre_y [expr {$y_sum / [llength $sinks]}]
-    set ranked {}
-    foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] x y
-      lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $sink $x $y]
-    }
-    lassign [lindex [lsort -integer -decreasing -index 0 $ranked] 0] -> seed seed_x seed_y
-    set ranked {}
-    foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] x y
-      lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $sink $x $y]
-    }
-    set group {}
-    set rest {}
-    lassign [list $seed_x $seed_x $seed_y $seed_y] x_min x_max y_min y_max
-    foreach item [lsort -integer -index 0 $ranked] {
-      lassign $item distance sink x y
-      set wide [expr {max($x_max, $x) - min($x_min, $x) + max($y_max, $y) - min($y_min, $y)}]
-      if {[llength $group] < 12 && $wide <= $reach} {
-        lappend group $sink
-        lassign [list [expr {min($x_min, $x)}] [expr {max($x_max, $x)}] [expr {min($y_min, $y)}] [expr {max($y_max, $y)}]] \
-          x_min x_max y_min y_max
-      } else {
-        lappend rest $sink
-      }
-    }
-    lappend groups $group
-    set sinks $rest
-  }
-  return $groups
-}
-
-proc cluster_clock_registers {clock} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set nets [list [[$block findBTerm $clock] getNet]]
-  set register_nets {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set registers {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] == "CLK"} {
-        lappend registers $iterm
-      }
-    }
-    if {[llength $registers]} {
-      lappend register_nets [list $net $registers]
-    }
-  }
-
-  set index 0
-  foreach item $register_nets {
-    lassign $item net registers
-    foreach group [register_groups $registers] {
-      set x_sum 0
-      set y_sum 0
-      foreach sink $group {
-        lassign [[$sink getInst] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-      }
-      set buffer [odb::dbInst_create $block $master ${clock}_cluster_buffer_$index]
-      $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set cluster_net [odb::dbNet_create $block ${clock}_cluster_$index]
-      $cluster_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $cluster_net
-      foreach sink $group {
-        $sink disconnect
-        $sink connect $cluster_net
-      }
-      incr index
-    }
-  }
-  puts "$clock: [llength $register_nets] nets drive registers, now through $index cluster buffers"
-}
+# pclk's 163 ungated registers and its gated groups all fall under the tree
+# builder's clustering threshold. In the trial top, seven pclk leaf buffers
+# stood 70 to 117 um from their registers, whose clock pins then saw up to
+# 167 ps of slew at TT.
+source $flow_dir/clock_clusters.tcl
 
 if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synthesis_default] eq ""} {
   rename clock_tree_synthesis clock_tree_synthesis_default
   proc clock_tree_synthesis {args} {
     clock_tree_synthesis_default {*}$args
-    foreach clock $::cluster_clocks {
-      cluster_clock_registers $clock
-    }
+    cluster_unclustered_trees pclk 1
   }
 }
 
@@ -194,8 +84,9 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
 # Crossbar nets run up to 230 um along the horizontal channel. In the trial
 # top, 44 pins were over the 0.32 ns slew limit at SS once extracted, up to
 # 0.415 ns, most of them on two-pin nets from one BUFx2 across 214 um, which
-# repair at global route had passed with its 20% margin.
-set route_repair_options {-max_wire_length 80}
+# repair at global route had passed with its 20% margin. Repair there keeps
+# a 40% margin.
+set route_repair_options {-slew_margin 40 -cap_margin 10}
 
 # NETWORK PINS
 # Each noc_in and noc_out pin stands on the free M7 track nearest the fold

@@ -69,12 +69,12 @@ if {!$resume} {
   # REPAIR AT GLOBAL ROUTE
   # Slew and capacitance keep a margin for the step from global-route to
   # extracted wires: the fold's first sign-off found 48 pins and the top's
-  # 64 over the 0.32 ns limit that repair here had passed. A level can add
-  # options of its own in route_repair_options.
+  # 64 over the 0.32 ns limit that repair here had passed. A level can set
+  # the options of its own in route_repair_options.
   if {![info exists route_repair_options]} {
-    set route_repair_options {}
+    set route_repair_options {-slew_margin 20 -cap_margin 10}
   }
-  repair_design -slew_margin 20 -cap_margin 10 {*}$route_repair_options
+  repair_design {*}$route_repair_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
@@ -83,7 +83,7 @@ if {!$resume} {
   repair_timing -setup -setup_margin 5 -skip_last_gasp
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   # Setup repair clones and resizes gates after the first slew repair.
-  repair_design -slew_margin 20 -cap_margin 10 {*}$route_repair_options
+  repair_design {*}$route_repair_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt
