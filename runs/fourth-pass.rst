@@ -9,10 +9,10 @@ Changes
 - Fold port budget: the fold keeps 250 ps of the bank return cycle, and the wire across the die 449 ps (constraints and port limit), see below.
 - Fold clock tree: the tree builder's delay chains are trimmed after the tree (``flow/hfu_fold.tcl``), see below.
 - RTL (``hfu_fold_receive_credit``): the row products of the three receive phases are registered every cycle, and the fold's descriptors are stable from the cycle before the start, see below.
-- Route stage: a level can pass its own options to repair at global route (``route_repair_options``) and pin its own detailed-routing thread count (``route_threads``, eight by default). The fold buffers wires over 60 um and routes on twelve threads, and the top buffers wires over 80 um.
-- Top clock tree: every pclk net that drives registers hands them to cluster buffers after the tree, see below.
+- Route stage: a level can set its own options for repair at global route (``route_repair_options``) and pin its own detailed-routing thread count (``route_threads``, eight by default). The fold and the top keep a 40% slew margin there, against 20%, and the fold routes on twelve threads.
+- Clock clusters (``flow/clock_clusters.tcl``): a clock subtree that the tree builder left unclustered gets cluster buffers after the tree, on the fold where a register lies over 25 um from its buffer and on the top for every pclk subtree, see below.
 
-The route stage's script changed, but the bank's commands did not (no repair options, eight threads), so the stamps of the bank's route and final stages were renewed without a rerun.
+The route stage's script changed, but the bank's commands did not (the same repair options, eight threads), so the stamps of the bank's route and final stages were renewed without a rerun.
 
 Fold return budget
 ------------------
@@ -61,24 +61,41 @@ Hold is met at both corners, against -88.0 and -60.5 ps at the same stage of the
 Credit counter
 --------------
 
-The top captures the descriptors into the core clock domain under the synchronised start write and starts the fold at least four quiet cycles later, so they are stable for at least five cycles before the fold's start. The fold now registers the row product and plane count of all three phases every cycle, and the phase select picks a registered product. Phase p is still known in cycle p + 2 after the start, so the credits leave in the same cycles. The fold's port table in the plan states the new condition. On the RTL, ``signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants`` passes the bench (15 runs) and coverage.
+The top captures the descriptors into the core clock domain under the synchronised start write and starts the fold at least four quiet cycles later, so they are stable for at least five cycles before the fold's start. The fold now registers the row product and plane count of all three phases every cycle, and the phase select picks a registered product. Phase p is still known in cycle p + 2 after the start, so the credits leave in the same cycles. The fold's port table in the plan states the new condition. On the RTL, ``signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants`` passes: 15 bench runs, coverage, and the mutants with the same survivors as before (26 of 30 over all modules, 18 of 20 in control logic). The load enable of ``row_points`` is an equivalent mutant, as it was before the change.
+
+Fold, fifth build
+-----------------
+
+The fifth build, with the new credit counter and a repair at global route that buffered every wire over 60 um, reached these figures before it was stopped.
+
+=============================  ==============  ==============  ==============
+stage                          SS setup (ps)   SS hold (ps)    FF hold (ps)
+=============================  ==============  ==============  ==============
+tree, before repair            -154.3          -48.7           -37.5
+tree, repaired                 -15.3           +13.3           +8.7
+global route                   -63.9           +2.3            -28.8
+global route, repaired         -184.0          +10.7           +10.0
+=============================  ==============  ==============  ==============
+
+The credit counter's paths are gone from the worst list. The wire-length repair put repeaters on the clock gate enables that cross the strip (``wire12262``, ``wire12248``, ``wire12159`` and others on ``occupancy[3]`` to the enable of ``_66582_``), and setup repair could not recover them. The fold and the top now keep a 40% slew margin at global route instead.
+
+The same build's tree showed the fold's clock slew miss of the second pass again. The flit output registers sit behind a clock gate whose subtree has fewer sinks than the builder's clustering threshold of 200, and its H-tree leaf buffers were legalised below the SRAMs, up to 45 um from registers at the north edge. With placement parasitics, 101 clock pins were over 60 ps at TT, up to 115 ps (``flit_out[57]``). On a copy of that tree, cluster buffers for the 12 subtrees with a register more than 25 um from its buffer (70 buffers) left one pin over 60 ps (62.5 ps, the worst over all corners), and with the trim, which now also shortens chains in front of clock gates, the port registers lay -15.4 to +9.7 ps from the mean at TT. The step took 185 s.
 
 Top clock and repair
 --------------------
 
 The third pass's top trial showed two faults that its sign-off would have reported, both measured in our own sessions on its routed database and SPEF.
 
-pclk's 163 ungated registers lie under the tree builder's threshold of 200 sinks for clustering, so its H-tree drove them directly, and the tree's branch points were legalised around the partitions. Seven pclk leaf buffers stood 70 to 117 um from their registers, and 562 pclk clock pins had up to 167 ps of slew at TT, against 60 ps. Every pclk net that drives registers now hands them to cluster buffers after the tree, in groups of up to 12 within 25 um, so every pclk register gains the same one level. On the trial's tree database (placement parasitics) this took 141 pins over 60 ps, worst 190 ps, to none, worst 29.7 ps, with 83 buffers on 66 nets. pclk's mean latency grew by 19.5 ps. Moving only the far leaf buffers onto their registers left 48 pins over, because some leaves spread their registers over 70 um.
+pclk's 163 ungated registers lie under the tree builder's threshold of 200 sinks for clustering, so its H-tree drove them directly, and the tree's branch points were legalised around the partitions. Seven pclk leaf buffers stood 70 to 117 um from their registers, and 562 pclk clock pins had up to 167 ps of slew at TT, against 60 ps. Every pclk subtree now hands its registers to cluster buffers after the tree (the same step as the fold's, for every subtree of pclk), in groups of up to 12 within 25 um, so every pclk register gains the same one level. On the trial's tree database (placement parasitics) this took 141 pins over 60 ps, worst 190 ps, to none, worst 29.7 ps, with 83 buffers on 66 nets. pclk's mean latency grew by 19.5 ps. Moving only the far leaf buffers onto their registers left 48 pins over, because some leaves spread their registers over 70 um.
 
-Extracted, 44 pins of the trial were over the 0.32 ns slew limit at SS, up to 0.415 ns. They sit on crossbar nets along the horizontal channel, such as two-pin nets from one BUFx2 across 214 um, which repair at global route had passed with its 20% margin. The top's repair at global route now buffers every wire over 80 um.
+Extracted, 44 pins of the trial were over the 0.32 ns slew limit at SS, up to 0.415 ns. They sit on crossbar nets along the horizontal channel, such as two-pin nets from one BUFx2 across 214 um, which repair at global route had passed with its 20% margin. The top's repair at global route now keeps a 40% margin.
 
 Clocks of the trial's top registers on port paths, measured against the mean of all top registers, lay within -38.3 to +51.6 ps at SS (8 of 1,205 over 45.5 ps) and within -19.3 to +47.4 ps at FF, against 280 over in the second pass. This is our own count of the registers reached from the data ports, not sign-off's.
 
 What was not run
 ----------------
 
-- Mutants on the new RTL were still running when this record was written.
-- The fold's fifth build, with the RTL change and the wire-length repair, had not reached detailed routing.
+- The fold's sixth build, with the clock clusters and the 40% slew margin, had not reached detailed routing.
 - The top was not built again. Its new settings were tried only on the third pass's trial databases.
 - Flat timing, idle power and the scan shift were not run on this pass's layouts.
 - ``make signoff`` has not been run from a clean checkout as one command.

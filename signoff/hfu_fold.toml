@@ -89,7 +89,7 @@ load_ff = 5
 [[timing.port]]
 name = "return_*"
 modes = ["shift"]
-input_ns = [0.025, 9.820]
+input_ns = [0.025, 9.720]
 
 [[timing.port]]
 name = ["accumulate_request_*", "read_request_*"]
