@@ -1,7 +1,7 @@
 Fourth pass
 ===========
 
-The fourth pass closes the fold's hold misses at its return ports and its setup misses in the credit counter, and prepares the top's clock and repair settings on the third pass's top trial. The bank keeps its routed layout.
+The fourth pass takes the fold's return-port hold misses from -88 to -15 ps and removes its credit-counter setup misses, slew, clock slew and port skew misses, and builds the top against the partitions' final views. The bank keeps its routed layout.
 
 Changes
 -------
@@ -92,10 +92,56 @@ Extracted, 44 pins of the trial were over the 0.32 ns slew limit at SS, up to 0.
 
 Clocks of the trial's top registers on port paths, measured against the mean of all top registers, lay within -38.3 to +51.6 ps at SS (8 of 1,205 over 45.5 ps) and within -19.3 to +47.4 ps at FF, against 280 over in the second pass. This is our own count of the registers reached from the data ports, not sign-off's.
 
+Fold, sixth build
+-----------------
+
+The sixth build has every change above. The clock cluster step gave 12 subtrees 70 buffers, and the trim shortened eight chains, six of them in front of clock gates.
+
+=============================  ==============  ==============  ==============
+stage                          SS setup (ps)   SS hold (ps)    FF hold (ps)
+=============================  ==============  ==============  ==============
+tree, before repair            -163.1          -47.2           -36.3
+tree, repaired                 -1.5            +15.9           +8.4
+global route                   -73.6           +22.1           -3.7
+global route, repaired         -36.4           +13.6           +7.3
+routed, extracted              -53.9           +6.8            -0.3
+=============================  ==============  ==============  ==============
+
+Detailed routing on twelve threads went 14,832, 2,440, 1,517, 36, 1, 1 and 0 violations, about 20 to 30 minutes a pass. On the tree database, with placement parasitics, no clock pin was over 60 ps at TT (worst 51.6 ps).
+
+``signoff run signoff/hfu_fold.toml -j 8 --record`` ended SIGNOFF FAIL with 23 checks passed. Routing, clocks and electrical failed only because their pending rows of the second pass (slew, port skew, clock slew, one corner spacing) matched nothing, and those rows are removed. DRC, IR, power, the rtl check (2 of 20,333 points on random cycles, as before), gate simulation and mutants passed. The two misses are open in signoff/pending::
+
+    fail setup/func/SS: -0.053905 ns, _66604_/QN to u_drain.held_points[8]/D; 105 of 13197 endpoints miss, by 2.049 ns in all
+    fail hold/func/SS: -0.014984 ns, return_data[104] to returned_data[104]/D; 36 of 13197 endpoints miss
+    fail hold/func/FF: -0.00582 ns, return_data[173] to returned_data[173]/D; 22 of 13197 endpoints miss
+
+The setup miss is the drain request register's load enable. Its source register drives about 140 loads through seven buffer levels, and the drain's registers are clocked about 100 ps before it, a subtree that the builder left early and that the trim, which only shortens chains, does not move. The hold misses are return registers that held at global route and lost up to 15 ps to extracted wires. Both are for the next build: a delay step for early subtrees beside the trim, and a larger hold margin or an ECO at the return registers.
+
+.. image:: images/hfu_fold_fourth.png
+
+The sixth build's routed fold strip, from its GDS.
+
+Top
+---
+
+The top was built again from its scan stage against the bank's and the fold's final views, with the pclk clusters (26 subtrees, 78 buffers) and the 40% slew margin.
+
+=============================  ==============  ==============  ==============
+stage                          SS setup (ps)   SS hold (ps)    FF hold (ps)
+=============================  ==============  ==============  ==============
+tree, before repair            -20.6           -132.5          -106.8
+tree, repaired                 +10.0           +14.6           -27.0
+global route                   -17.9           -8.9            -38.8
+global route, repaired         -1.4            +10.9           -31.0
+routed, extracted              -7.3            +10.3           -10.7
+=============================  ==============  ==============  ==============
+
+Detailed routing went 7,635, 870, 648, 19, 6, 4, 4 and 0 violations. These are the flow's own figures. The top's final stage and sign-off were not run in this pass.
+
 What was not run
 ----------------
 
-- The fold's sixth build, with the clock clusters and the 40% slew margin, had not reached detailed routing.
-- The top was not built again. Its new settings were tried only on the third pass's trial databases.
+- The top's final stage, GDS and sign-off, and so its IR drop, LEF match and edge checks on the new build.
+- The fold's scan shift ran on the sixth build's placed netlist (8 chains of 797 and 798, 10 checks passed), not on its final netlist.
 - Flat timing, idle power and the scan shift were not run on this pass's layouts.
 - ``make signoff`` has not been run from a clean checkout as one command.

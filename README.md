@@ -8,12 +8,12 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answers the second pass's misses at their causes. It rebuilds the fold from synthesis and tries the top's new grid and edge strips in a build against the fold's first tree of this pass.
+The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change, and built the top against the partitions' final views.
 
-- The bank partition stands at SIGNOFF PASS, with all 27 checks passed on its final views of the third pass, whose LEF now covers the full outline and equals its placed abstract.
-- The fold partition's last sign-off run (second pass) ends SIGNOFF FAIL with 21 checks passed. In the third pass its received-count rows are named registers, and the rtl check passes on its placed database. Its new tree clocks the return registers 15.5 to 46.2 ps after the mean at SS, where the second pass's routed tree clocked them 98 ps late, but hold at the return ports still misses by 88.0 ps at SS and 60.5 ps at FF at global route. It was in detailed routing when this status was written.
-- The top's last sign-off run (second pass) ends SIGNOFF FAIL with 15 checks passed. Its grid now has M7 pairs on the bank columns' centre lines (static drop estimated at 1.97% against 2.2%, from 3.41%), and M7 keep-out strips at the partition edges where its 20 routing violations were. Its trial build, against the fold's tree-stage abstract, routed clean in seven detailed-route passes, with setup -15.9 ps at SS and hold -25.0 ps at FF, and our IR estimate on it is 1.97% on VDD. It is to be built again against the fold's final views.
-- Flat timing fails (setup -66.0 ps, the fold's own path; hold -59.9 ps at SS behind the fold's outputs, second pass); idle power is 12.95% of full load; the scan shift passes on every level's final netlist.
+- The bank partition stands at SIGNOFF PASS, with all 27 checks passed on its final views of the third pass.
+- The fold partition's sign-off run of the fourth pass ends SIGNOFF FAIL with 23 checks passed, on slack alone (the other failures were stale pending rows, now removed): setup -53.9 ps at SS on the drain request register's load enable, and hold -15.0 ps at SS and -5.8 ps at FF at 36 return registers. Slew, clock slew, port skew, routing, DRC and IR pass.
+- The top was built against those final views and routed with 0 violations, setup -7.3 ps at SS and hold -10.7 ps at FF (flow figures). Its final stage and sign-off were not run in the fourth pass, so its last sign-off run is the second pass's (SIGNOFF FAIL, 15 checks passed).
+- Flat timing, idle power and the scan shift on final netlists were last run in the second pass (setup -66.0 ps, hold -59.9 ps; idle 12.95% of full load; scan shift passes).
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, except the fold's two rtl rows, which went with the RTL change of commit 56ba4d0 because the rtl check passes on the new netlist. The top's crossings miss came from a stale configuration entry, which is removed (runs/second-pass.rst).
 
@@ -34,12 +34,12 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps; fold: setup -66.0 ps, SS hold -69.2 ps, FF hold -45.2 ps; top: setup -17.3 ps, SS hold -50.6 ps, FF hold -39.4 ps | signoff on each level, runs/second-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps; fold: setup -53.9 ps, SS hold -15.0 ps, FF hold -5.8 ps (fourth pass); top: setup -17.3 ps, SS hold -50.6 ps, FF hold -39.4 ps (second pass) | signoff on each level, runs/fourth-pass.rst, runs/second-pass.rst |
 | setup and hold, flat across both levels | setup -66.0 ps at SS (the fold's return-register path), hold -59.9 ps at SS and -45.9 ps at FF (top registers behind fold outputs) | scripts/flat_timing.sh, runs/second-pass.rst |
 | SLVT at most 25% of cells | bank 3.4%, fold 11.3%, top 7.3%, routed | scripts/vt_share.tcl, runs/second-pass.rst |
 | idle standard-cell power at most 15% of full load | 12.95% (4.46 of 34.47 mW at TT) | scripts/idle_power.sh on the sign-off netlists and parasitics, runs/second-pass.rst |
 | static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 3.41% VDD and 3.30% VSS | signoff on each level, runs/second-pass.rst |
-| clock skew at port registers | bank 29.8 ps, fold 133.3 ps, top 81.0 ps at SS (limit 45.5 ps); at the partition boundaries -24.5 to +96.4 ps from each partition's mean at FF (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/second-pass.rst |
+| clock skew at port registers | bank 29.8 ps and fold within the limit (fourth pass), top 81.0 ps at SS (limit 45.5 ps, second pass); at the partition boundaries -24.5 to +96.4 ps from each partition's mean at FF (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/second-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 97.9% branches | signoff coverage, top bench |
