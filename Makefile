@@ -149,8 +149,9 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
 	touch $$@
 
 # ECO ON THE ROUTED DATABASE
-# Slew and hold repair with extracted wires, then a route of the nets that
-# the repair touched.
+# Slew, setup and hold repair on the route stage's extracted wires, read
+# before the SDC so that its port references are chosen on them, then a
+# route of the nets that the repair touched (flow/eco.tcl).
 $(BUILD)/$(1)/eco/inputs.sha: FORCE $(BUILD)/$(1)/route/done
 	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha

@@ -3,24 +3,78 @@ source [file dirname [info script]]/open.tcl
 source $flow_dir/timing.tcl
 file delete -force $stage_dir/timing.txt
 read_db $level_dir/route/route.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
-release_scan_enable
+
+# EXTRACTED WIRES FIRST
+# The SDC puts each port's reference on the register clock pin nearest the
+# mean arrival, chosen from the clock arrivals it sees when it is read. The
+# route stage reads it before extraction, and its choice gave the fold's
+# return registers +6.8 ps of hold at SS where sign-off, which chooses on
+# extracted wires, read -15.0 ps. Here the wires are read first.
 source $platform_dir/setRC.tcl
 foreach corner $analysis_corners {
   read_spef -corner $corner $level_dir/route/route.spef
 }
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
+release_scan_enable
 set_dont_use $dont_use_cells
 allow_hold_cells
 set_thread_count $threads
 write_summary routed
 
+# HOLD MENDING
+# Hold repair can leave a few endpoints short of its margin (RSZ-0064; on
+# the fold one return register stayed at -14.9 ps at SS). Each such endpoint
+# gets an HB1 delay cell in front of its pin, one a round, as long as its
+# setup slack keeps 20 ps more than the cell's delay, for at most
+# max_rounds rounds.
+proc mend_hold {margin max_rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set short {}
+    foreach scene {SS FF} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path_end endpoint]
+        dict set short [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $short]} {
+      break
+    }
+    set mended 0
+    dict for {name pin} $short {
+      set setup_paths [find_timing_paths -path_delay max -scenes SS -to $pin]
+      if {![llength $setup_paths]} {
+        puts "hold mending: $name keeps its hold miss, no setup path"
+        continue
+      }
+      set setup [get_property [lindex $setup_paths 0] slack]
+      if {$setup < 40} {
+        puts "hold mending: $name keeps its hold miss, setup slack $setup ps"
+        continue
+      }
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+      incr mended
+    }
+    if {!$mended} {
+      break
+    }
+  }
+  puts "hold mending: $added delay cells"
+}
+
 # REPAIR ON THE ROUTED DATABASE
-# Extracted wires gave the top slew misses on long nets to the partitions and
-# hold misses that repair at global route had not seen. Every cell as routed
-# stays where it is, so that only new and resized cells are legalised and only
-# the nets they touch are routed again.
+# Every cell as routed stays where it is, so that only new and resized cells
+# are legalised and only the nets they touch are routed again. Setup repair
+# runs first, so that the hold buffers see the final data paths.
 set block [ord::get_db_block]
 set before [dict create]
 set locked {}
@@ -33,8 +87,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+# Buffering and cloning need each net's global route, which a routed
+# database no longer holds: on the fold, setup repair with them stopped on
+# RSZ-0074 (no tree from the global routes) or with signal 11. Sizing, Vt
+# swaps and pin swaps alone took the fold from -53.9 to +0.9 ps.
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+mend_hold 10 20
+write_summary repaired
 
 set touched {}
 set added 0
@@ -71,13 +131,45 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 check_placement -verbose
 
 # DETAILED ROUTE
-set_thread_count 8
+# The router can stop on a pin it finds no access point for (DRT-1231) on a
+# net that the repair did not touch. That net's wires are destroyed as well
+# and the route starts again, at most four times.
+if {![info exists route_threads]} {
+  set route_threads 8
+}
+set_thread_count $route_threads
 if {$partitions != {}} {
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 }
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 -droute_end_iter 8
+set attempts 0
+while {[catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 -droute_end_iter 8} message]} {
+  incr attempts
+  puts "ECO: detailed route stopped: $message"
+  set again 0
+  foreach word [regexp -all -inline {\S+} $message] {
+    set word [string trim $word {"',.:;()[]<>}]
+    set net [$block findNet $word]
+    if {$net == "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm != "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  if {$again == 0 || $attempts >= 4} {
+    error "ECO: detailed route failed: $message"
+  }
+  puts "ECO: $again more nets routed again, attempt [expr {$attempts + 1}]"
+  global_route -start_incremental
+  global_route -end_incremental
+}
 set violations [drt::detailed_route_num_drvs]
 write_db $stage_dir/eco.odb
+write_def $stage_dir/eco.def
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X

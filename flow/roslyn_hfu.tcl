@@ -88,6 +88,11 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
 # a 40% margin.
 set route_repair_options {-slew_margin 40 -cap_margin 10}
 
+# DETAILED ROUTE
+# The top routes when the partitions are done and nothing else runs, so its
+# detailed route takes 14 threads.
+set route_threads 14
+
 # NETWORK PINS
 # Each noc_in and noc_out pin stands on the free M7 track nearest the fold
 # strip's pin that it feeds or is fed by, two tracks from the next, so that the network registers sit
