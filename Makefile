@@ -38,6 +38,8 @@ hfu_fold_FLOORPLAN_FROM := hfu_bank
 
 # A level that sets NAME_ECO := 1 takes its final stage from the ECO stage.
 routed_stage = $(if $($(1)_ECO),eco,route)
+hfu_fold_ECO := 1
+roslyn_hfu_ECO := 1
 
 # RUN-TIME LIBRARIES
 # Unzipped copies of the platform's Liberty, for Yosys and OpenROAD alike.
@@ -153,7 +155,7 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
 # before the SDC so that its port references are chosen on them, then a
 # route of the nets that the repair touched (flow/eco.tcl).
 $(BUILD)/$(1)/eco/inputs.sha: FORCE $(BUILD)/$(1)/route/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl flow/port_skew.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha
 
 $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco/inputs.sha

@@ -1,8 +1,71 @@
 set analysis_corners {SS FF}
 source [file dirname [info script]]/open.tcl
 source $flow_dir/timing.tcl
-file delete -force $stage_dir/timing.txt
-read_db $level_dir/route/route.odb
+source $flow_dir/port_skew.tcl
+
+# RESUME
+# The stage writes repaired.odb after repair, before its route, with the
+# stage's input hash beside it in repaired.sha. A stage stopped in detailed
+# routing whose inputs have not changed restarts from that database, with
+# a fresh global route, and routes again the nets at every pin that an
+# earlier route found no access point for (no_access.txt).
+set inputs_hash [string trim [read [set stamp [open $stage_dir/inputs.sha]]]]
+close $stamp
+set resume 0
+if {[file exists $stage_dir/repaired.odb] && [file exists $stage_dir/repaired.sha]} {
+  set stamp [open $stage_dir/repaired.sha]
+  set resume [expr {[string trim [read $stamp]] eq $inputs_hash}]
+  close $stamp
+}
+if {$resume} {
+  puts "Resuming from repaired.odb, written with inputs $inputs_hash"
+  read_db $stage_dir/repaired.odb
+} else {
+  file delete -force $stage_dir/timing.txt $stage_dir/repaired.sha $stage_dir/no_access.txt
+  read_db $level_dir/route/route.odb
+}
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# GLOBAL ROUTER SETTINGS
+# The global router's layers and capacities are those of the route stage,
+# which the database does not keep: with the router's defaults, the fold's
+# incremental route of the touched nets stopped on congestion (GRT-0116).
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
+if {$partitions != {}} {
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M4-M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
+}
+
+# Destroys the wires of the net at a pin named as in the router's messages
+# (INSTANCE/PIN, brackets escaped); 1 if there were any.
+proc destroy_pin_net_wire {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst == "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  puts "ECO: [[$iterm getNet] getName] at $pin routed again"
+  return 1
+}
+
+proc read_constraints {} {
+  global level flow_dir
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
+  release_scan_enable
+}
 
 # EXTRACTED WIRES FIRST
 # The SDC puts each port's reference on the register clock pin nearest the
@@ -10,18 +73,16 @@ read_db $level_dir/route/route.odb
 # route stage reads it before extraction, and its choice gave the fold's
 # return registers +6.8 ps of hold at SS where sign-off, which chooses on
 # extracted wires, read -15.0 ps. Here the wires are read first.
-source $platform_dir/setRC.tcl
-foreach corner $analysis_corners {
-  read_spef -corner $corner $level_dir/route/route.spef
+if {!$resume} {
+  foreach corner $analysis_corners {
+    read_spef -corner $corner $level_dir/route/route.spef
+  }
+  read_constraints
+  set_dont_use $dont_use_cells
+  allow_hold_cells
+  set_thread_count $threads
+  write_summary routed
 }
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
-release_scan_enable
-set_dont_use $dont_use_cells
-allow_hold_cells
-set_thread_count $threads
-write_summary routed
 
 # HOLD MENDING
 # Hold repair can leave a few endpoints short of its margin (RSZ-0064; on
@@ -75,59 +136,81 @@ proc mend_hold {margin max_rounds} {
 # Every cell as routed stays where it is, so that only new and resized cells
 # are legalised and only the nets they touch are routed again. Setup repair
 # runs first, so that the hold buffers see the final data paths.
-set block [ord::get_db_block]
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-repair_design
-# Buffering and cloning need each net's global route, which a routed
-# database no longer holds: on the fold, setup repair with them stopped on
-# RSZ-0074 (no tree from the global routes) or with signal 11. Sizing, Vt
-# swaps and pin swaps alone took the fold from -53.9 to +0.9 ps.
-repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-mend_hold 10 20
-write_summary repaired
-
-set touched {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr added
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+if {!$resume} {
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  global_route -start_incremental
+  if {[info exists port_skew_balance]} {
+    balance_port_registers {*}$port_skew_balance
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  repair_design
+  # Buffering and cloning need each net's global route, which a routed
+  # database no longer holds: on the fold, setup repair with them stopped on
+  # RSZ-0074 (no tree from the global routes) or with signal 11. Sizing, Vt
+  # swaps and pin swaps alone took the fold from -53.9 to +0.9 ps.
+  repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  mend_hold 10 20
+  write_summary repaired
+
+  set touched {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr added
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: $added new or resized cells, [dict size $touched] nets routed again"
+  set report [open $stage_dir/timing.txt a]
+  puts $report "$level eco: $added cells added or resized, [dict size $touched] nets routed again"
+  close $report
+  write_db $stage_dir/repaired.odb
+  set stamp [open $stage_dir/repaired.sha w]
+  puts $stamp $inputs_hash
+  close $stamp
+  # The guides only steer the detailed router, which judges the wires itself;
+  # congestion left in them is written to congestion.rpt.
+  global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+} else {
+  set stamp [open $stage_dir/no_access.txt a+]
+  seek $stamp 0
+  set pins [read $stamp]
+  close $stamp
+  foreach pin [split [string trim $pins] \n] {
+    destroy_pin_net_wire $pin
+  }
+  global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 }
-puts "ECO: $added new or resized cells, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 check_placement -verbose
 
 # DETAILED ROUTE
@@ -142,30 +225,29 @@ if {$partitions != {}} {
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 }
 set attempts 0
+set log_seen 0
 while {[catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 -droute_end_iter 8} message]} {
   incr attempts
   puts "ECO: detailed route stopped: $message"
+  # The error itself carries only its code; the pins are named in the log.
+  set stream [open $stage_dir/run.log]
+  set log [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [string range $log $log_seen end]]
+  set log_seen [string length $log]
   set again 0
-  foreach word [regexp -all -inline {\S+} $message] {
-    set word [string trim $word {"',.:;()[]<>}]
-    set net [$block findNet $word]
-    if {$net == "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm != "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net != "NULL" && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr again
-    }
+  foreach {match pin} $pins {
+    set stamp [open $stage_dir/no_access.txt a]
+    puts $stamp $pin
+    close $stamp
+    incr again [destroy_pin_net_wire $pin]
   }
   if {$again == 0 || $attempts >= 4} {
     error "ECO: detailed route failed: $message"
   }
   puts "ECO: $again more nets routed again, attempt [expr {$attempts + 1}]"
   global_route -start_incremental
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 set violations [drt::detailed_route_num_drvs]
 write_db $stage_dir/eco.odb
@@ -178,7 +260,15 @@ write_spef $stage_dir/eco.spef
 foreach corner $analysis_corners {
   read_spef -corner $corner $stage_dir/eco.spef
 }
+if {$resume} {
+  read_constraints
+}
 write_summary eco
 set report [open $stage_dir/timing.txt a]
-puts $report "$level eco: $added cells added or resized, $violations router violations"
+puts $report "$level eco: $violations router violations"
+if {[info exists port_skew_balance]} {
+  lassign $port_skew_balance clock constant_ports
+  set offsets [port_register_offsets $clock [port_register_pins $clock $constant_ports] {SS FF}]
+  puts $report [format "$level eco: port registers on %s at most %.1f ps from the mean at SS and FF" $clock [worst_offset $offsets]]
+}
 close $report

@@ -88,6 +88,12 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
 # a 40% margin.
 set route_repair_options {-slew_margin 40 -cap_margin 10}
 
+# PORT REGISTER CLOCK BALANCE
+# The ECO stage moves the clock of port registers that stand too far from
+# the mean on extracted wires (flow/port_skew.tcl): the clock, then the
+# inputs held constant in every mode.
+set port_skew_balance {clk {scan_en test_mode}}
+
 # DETAILED ROUTE
 # The top routes when the partitions are done and nothing else runs, so its
 # detailed route takes 14 threads.
