@@ -44,7 +44,7 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 97.9% branches | signoff coverage, top bench |
 
-Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 37,470, top 15,143 (fifth pass). The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing (fifth pass), the bank holds 18,985 cells and fills 60.5% of its core, the fold 45,531 cells at 62.2% (45,635 at 62.3% after the sixth pass's ECO), and the top's own 19,883 cells (2,962 um2) fill 20.2% of its channels and margins.
+Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 37,470, top 15,138 (fifth pass). The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing (fifth pass), the bank holds 18,985 cells and fills 60.5% of its core, the fold 45,531 cells at 62.2% (45,635 at 62.3% after the sixth pass's ECO), and the top's own 19,883 cells (2,962 um2) fill 20.2% of its channels and margins.
 
 `signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level. Gate simulation passes on the bank's synthesised and final netlists. tests/link_race/run.sh runs the one bench run that looks inside the design (design review S1) on the RTL.
 
