@@ -73,7 +73,7 @@ One-hot head in the reorder buffer
 The fold's setup miss starts at the sums reorder buffer's head pointer: each bit of the binary head selects half of the read mux, so one register drives 1,347 loads. In a separate checkout, ``hfu_fold_reorder`` keeps the head one-hot (``head_select``, rotated on each take) and reads the head entry with an AND-OR over the entries, so each select bit drives one entry's worth of gates. The cycle behaviour is the same by construction, and the bench's figures are unchanged (970 fold cycles).
 
 - ``signoff run signoff/hfu_fold.toml --only design,bench,coverage,mutants`` and the top's same set passed on it (14 and 15 bench items; the fold's mutant survivors are the four of the committed RTL, in the drain, the slots and the send's tag age).
-- Synthesis: 33,908 cells against 37,474.
+- Synthesis: 33,904 cells against 37,470 (the scan stage's count).
 - Placement (ideal clocks): -7.8 ps on ``u_receive.u_walker.head_point[0]`` to ``u_receive.u_sums.occupancy[2]``, against -3.6 ps on the head path before; the head path is not among the worst.
 - Tree, repaired: setup -7.9 ps (TNS -19.5 ps) at ``return_data[132]`` into its return register, hold +14.3 ps at SS and +6.5 ps at FF, 41,584 cells and 6,083.2 um2, against -1.5 ps, 44,990 cells and 6,300.3 um2 in the fifth pass.
 - Global route: -87.4 ps before repair, from ``u_send.u_reorder.head_select[2]`` (clocked at 561.6 ps) through the send's head-valid logic and its 38-load buffer to the send stage SRAM (clocked at 476.1 ps); after repair -44.6 ps (TNS -1,250.4 ps) on ``u_receive.u_walker.loop_z[4]`` to ``point_x[24]``, then ``return_data[114]``, with hold -3.1 ps at SS and -11.6 ps at FF. The fifth pass read -73.6 ps before repair and -36.4 ps (TNS -1,192.4 ps) after.
