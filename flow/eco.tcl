@@ -132,6 +132,80 @@ proc mend_hold {margin max_rounds} {
   puts "hold mending: $added delay cells"
 }
 
+# USEFUL SKEW AT FAILING LAUNCH REGISTERS
+# On the fold the worst paths start at the copies of the sums reorder
+# buffer's head register, which sit at the end of the register tree (410.6
+# ps at SS after routing), and end at drain registers under a clock gate
+# 88.9 ps earlier; the head copies' own inputs had 181 ps of setup to spare.
+# A register that launches failing setup paths at SS and whose own inputs
+# keep spare_ps of setup is moved from its leaf buffer's output to that
+# buffer's input, one buffer earlier, and both clock nets are routed again.
+# A leaf behind a clock gate is left alone. Hold repair follows.
+proc advance_launch_clocks {spare_ps max_registers} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set inst [[get_property $path_end startpoint] instance]
+    if {$inst != "NULL" && [get_full_name $inst] ne ""} {
+      dict incr counts [get_full_name $inst]
+    }
+  }
+  set moved {}
+  set nets {}
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    if {[llength $moved] >= $max_registers} {
+      break
+    }
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_iterm NULL
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK"} {
+        set clock_iterm $iterm
+      }
+    }
+    if {$clock_iterm == "NULL"} {
+      continue
+    }
+    set leaf_net [$clock_iterm getNet]
+    set driver NULL
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        set parent_net [$iterm getNet]
+      }
+    }
+    if {$parent_net == "NULL"} {
+      continue
+    }
+    set inputs [find_timing_paths -path_delay max -scenes SS -to [get_cells $name] \
+                  -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $inputs] && [get_property [lindex $inputs 0] slack] < $spare_ps} {
+      puts "useful skew: $name keeps its clock, input setup slack [get_property [lindex $inputs 0] slack] ps"
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $parent_net
+    lappend moved $name
+    lappend nets $leaf_net $parent_net
+    puts "useful skew: $name ($count failing paths) moved from [$leaf_net getName] to [$parent_net getName]"
+  }
+  puts "useful skew: [llength $moved] launch registers clocked one buffer earlier"
+  return [list [llength $moved] $nets]
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Every cell as routed stays where it is, so that only new and resized cells
 # are legalised and only the nets they touch are routed again. Setup repair
@@ -150,13 +224,19 @@ if {!$resume} {
   if {[info exists port_skew_balance]} {
     balance_port_registers {*}$port_skew_balance
   }
+  lassign [advance_launch_clocks 60 16] advanced clock_nets
+  write_summary advanced
   repair_design
   # Buffering and cloning need each net's global route, which a routed
   # database no longer holds: on the fold, setup repair with them stopped on
   # RSZ-0074 (no tree from the global routes) or with signal 11. Sizing, Vt
   # swaps and pin swaps alone took the fold from -53.9 to +0.9 ps.
   repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  # Hold repair keeps 10 ps of setup in mode func, which this session times:
+  # the return registers' budgets count from a mean clock arrival that lies
+  # 5 ps or so later in mode shift, and without the margin two return paths
+  # that got hold delay missed setup there by 4.8 ps at sign-off.
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
   mend_hold 10 20
   write_summary repaired
 
@@ -178,6 +258,9 @@ if {!$resume} {
       }
     }
   }
+  foreach net $clock_nets {
+    dict set touched [$net getName] $net
+  }
   detailed_placement
   foreach inst $locked {
     if {[$inst getPlacementStatus] == "LOCKED"} {
@@ -192,6 +275,7 @@ if {!$resume} {
   }
   puts "ECO: $added new or resized cells, [dict size $touched] nets routed again"
   set report [open $stage_dir/timing.txt a]
+  puts $report "$level eco: $advanced launch registers clocked one buffer earlier"
   puts $report "$level eco: $added cells added or resized, [dict size $touched] nets routed again"
   close $report
   write_db $stage_dir/repaired.odb
@@ -250,8 +334,6 @@ while {[catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 -droute_
   global_route -end_incremental -allow_congestion
 }
 set violations [drt::detailed_route_num_drvs]
-write_db $stage_dir/eco.odb
-write_def $stage_dir/eco.def
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
@@ -264,8 +346,113 @@ if {$resume} {
   read_constraints
 }
 write_summary eco
+
+# VT SWAPS ON THE EXTRACTED WIRES
+# The route of the touched nets costs setup: on the fold, +0.9 ps before it
+# and -30.9 ps after. A cell of another threshold voltage has the same
+# layout in this library, so a swap needs no new route and the extracted
+# wires still hold. Each round puts every logic cell on the failing setup
+# paths at SS onto SLVT, by odb so that no wire is touched (repair_timing's
+# own Vt swaps left 140 of the bank's nets without wires), and takes back a
+# swap on any path that then misses hold at SS or FF, or misses it by more
+# than before. Clock cells, flops and the barred masters keep their Vt.
+proc faster_master {inst} {
+  global dont_use_cells
+  set name [[$inst getMaster] getName]
+  if {![regsub {_(R|L)$} $name {_SL} target]} {
+    return NULL
+  }
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $target]} {
+      return NULL
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $target]
+}
+
+proc vt_swap_setup {spef max_rounds} {
+  global analysis_corners
+  set block [ord::get_db_block]
+  set hold_floor [expr {1e12 * min(0.0, [sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min])}]
+  set swapped [dict create]
+  set taken_back 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set setup_before [sta::worst_slack_scene SS max]
+    set this_round {}
+    foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {$name eq "" || [dict exists $swapped $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$inst == "NULL"} {
+          continue
+        }
+        set target [faster_master $inst]
+        if {$target == "NULL"} {
+          continue
+        }
+        dict set swapped $name [$inst getMaster]
+        $inst swapMaster $target
+        lappend this_round $name
+      }
+    }
+    if {![llength $this_round]} {
+      break
+    }
+    foreach corner $analysis_corners {
+      read_spef -corner $corner $spef
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set again 0
+      foreach scene {SS FF} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                            -endpoint_path_count 1 -slack_max $hold_floor] {
+          foreach pin [[$path_end path] pins] {
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $swapped $name] && [dict get $swapped $name] != "NULL"} {
+              [$block findInst $name] swapMaster [dict get $swapped $name]
+              # Kept in the dict, so that no later round swaps it again.
+              dict set swapped $name NULL
+              incr again
+            }
+          }
+        }
+      }
+      if {!$again} {
+        break
+      }
+      incr taken_back $again
+    }
+    puts [format "ECO: Vt round %d, %d swaps, setup %.1f -> %.1f ps" $round [llength $this_round] \
+      [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_scene SS max] * 1e12}]]
+    if {[sta::worst_slack_scene SS max] >= 0} {
+      break
+    }
+  }
+  set count [expr {[dict size $swapped] - $taken_back}]
+  puts "ECO: $count Vt swaps on the extracted wires kept, $taken_back taken back for hold"
+  return [list $count $taken_back]
+}
+set swaps {0 0}
+if {[sta::worst_slack_scene SS max] < 0} {
+  set swaps [vt_swap_setup $stage_dir/eco.spef 4]
+  write_summary vt_swap
+}
+write_db $stage_dir/eco.odb
+write_def $stage_dir/eco.def
+
 set report [open $stage_dir/timing.txt a]
 puts $report "$level eco: $violations router violations"
+puts $report "$level eco: [lindex $swaps 0] Vt swaps on the extracted wires kept, [lindex $swaps 1] taken back for hold"
 if {[info exists port_skew_balance]} {
   lassign $port_skew_balance clock constant_ports
   set offsets [port_register_offsets $clock [port_register_pins $clock $constant_ports] {SS FF}]
