@@ -155,11 +155,21 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
 # before the SDC so that its port references are chosen on them, then a
 # route of the nets that the repair touched (flow/eco.tcl).
 $(BUILD)/$(1)/eco/inputs.sha: FORCE $(BUILD)/$(1)/route/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl flow/port_skew.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl flow/port_skew.tcl flow/vt_swaps.tcl \
 	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha
 
+# A stage that stops on DRT-1231 runs again and restarts from its repaired
+# database, at most three times; the Vt swaps then go into the routed
+# database in a session of their own.
 $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco/inputs.sha
-	$(call run_openroad,$(1),eco)
+	cd $(BUILD)/$(1)/eco && for attempt in 1 2 3 4; do \
+	  LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) ROUTED_STAGE=eco \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log run_$$$$attempt.log $(abspath flow/eco.tcl) > run_$$$$attempt.out 2>&1 && break; \
+	  grep -qs "restart from repaired.odb" run_$$$$attempt.log run_$$$$attempt.out && [ $$$$attempt -lt 4 ] || { tail -20 run_$$$$attempt.log; exit 1; }; \
+	done
+	cd $(BUILD)/$(1)/eco && if [ -s vt_swaps.txt ]; then \
+	  STAGE_DIR=$$$$PWD $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log vt_swaps.log $(abspath flow/vt_swaps.tcl) > /dev/null \
+	  || { tail -20 vt_swaps.log; exit 1; }; fi
 	cat $(BUILD)/$(1)/eco/timing.txt
 	touch $$@
 

@@ -46,8 +46,13 @@ if {$partitions != {}} {
 proc destroy_pin_net_wire {pin} {
   set block [ord::get_db_block]
   set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $name]
   if {$inst == "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst == "NULL"} {
+    puts "ECO: no instance for $pin"
     return 0
   }
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
@@ -299,8 +304,11 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # The router can stop on a pin it finds no access point for (DRT-1231) on a
-# net that the repair did not touch. That net's wires are destroyed as well
-# and the route starts again, at most four times.
+# net that the repair did not touch. The pins go to no_access.txt and the
+# stage stops; the Makefile starts it again, and with its inputs unchanged it
+# restarts from repaired.odb and routes those nets again. A route started
+# again in the same session, from the stopped router's state, ended at 931
+# violations on the fold, where the restart routed clean.
 if {![info exists route_threads]} {
   set route_threads 8
 }
@@ -308,32 +316,29 @@ set_thread_count $route_threads
 if {$partitions != {}} {
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 }
-set attempts 0
-set log_seen 0
-while {[catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 -droute_end_iter 8} message]} {
-  incr attempts
-  puts "ECO: detailed route stopped: $message"
-  # The error itself carries only its code; the pins are named in the log.
-  set stream [open $stage_dir/run.log]
-  set log [read $stream]
-  close $stream
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [string range $log $log_seen end]]
-  set log_seen [string length $log]
-  set again 0
+# The error itself carries only its code and the log file is not yet
+# written when it returns, so the router's messages are kept as well.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 -droute_end_iter 8} message]
+set route_messages [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
+  if {![llength $pins]} {
+    error "ECO: detailed route failed: $message"
+  }
   foreach {match pin} $pins {
     set stamp [open $stage_dir/no_access.txt a]
     puts $stamp $pin
     close $stamp
-    incr again [destroy_pin_net_wire $pin]
   }
-  if {$again == 0 || $attempts >= 4} {
-    error "ECO: detailed route failed: $message"
-  }
-  puts "ECO: $again more nets routed again, attempt [expr {$attempts + 1}]"
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
+  error "ECO: detailed route stopped on DRT-1231 at [expr {[llength $pins] / 2}] pins; restart from repaired.odb"
 }
 set violations [drt::detailed_route_num_drvs]
+# Extraction drops the wires' patches, so the routed database is written
+# before it; the Vt swaps below are kept in vt_swaps.txt and put into this
+# database by flow/vt_swaps.tcl in a session of its own.
+write_db $stage_dir/eco.odb
+write_def $stage_dir/eco.def
 
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
@@ -438,17 +443,25 @@ proc vt_swap_setup {spef max_rounds} {
       break
     }
   }
+  set ::vt_swapped $swapped
   set count [expr {[dict size $swapped] - $taken_back}]
   puts "ECO: $count Vt swaps on the extracted wires kept, $taken_back taken back for hold"
   return [list $count $taken_back]
 }
 set swaps {0 0}
+file delete -force $stage_dir/vt_swaps.txt
 if {[sta::worst_slack_scene SS max] < 0} {
   set swaps [vt_swap_setup $stage_dir/eco.spef 4]
   write_summary vt_swap
+  set list [open $stage_dir/vt_swaps.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::vt_swapped $name] && [dict get $::vt_swapped $name] != "NULL"} {
+      puts $list "$name [[$inst getMaster] getName]"
+    }
+  }
+  close $list
 }
-write_db $stage_dir/eco.odb
-write_def $stage_dir/eco.def
 
 set report [open $stage_dir/timing.txt a]
 puts $report "$level eco: $violations router violations"
