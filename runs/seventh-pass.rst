@@ -77,7 +77,7 @@ Against the sixth pass, setup in mode func went from -30.9 to -16.5 ps and from 
 
 The fold strip after this pass's ECO stage, from its GDS (M4 blue, M5 red, M6 green).
 
-The top was not rebuilt on these views in this pass; its figures and pending rows are still the fifth pass's. Flat timing, the scan shift of the fold and idle power were not run on this fold. The bank's scan flush passed on its rebuilt netlist (eight chains of 529 and 530, 0.2% apart) and its SLVT share is 3.4%.
+The top was started on these views late in the pass (``make top-route``, a build of its own). Its tree stage read setup -8.3 ps and hold +14.0 ps at SS and -17.5 ps at FF after repair; at global route, after repair, setup -8.6 ps (TNS -42.5 ps) and hold +10.8 ps at SS and -12.6 ps at FF (TNS -95.1 ps, ``noc_in_valid`` to ``fold_flit_valid``), 20,305 cells. Its detailed route, ECO stage and sign-off did not run in this pass, so the top's sign-off figures and pending rows are still the fifth pass's. Flat timing, the scan shift of the fold and idle power were not run on this fold. The bank's scan flush passed on its rebuilt netlist (eight chains of 529 and 530, 0.2% apart) and its SLVT share is 3.4%.
 
 Open
 ----
