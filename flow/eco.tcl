@@ -226,8 +226,9 @@ if {!$resume} {
     }
   }
   global_route -start_incremental
+  set port_nets {}
   if {[info exists port_skew_balance]} {
-    balance_port_registers {*}$port_skew_balance
+    lappend port_nets {*}[balance_port_registers {*}$port_skew_balance]
   }
   lassign [advance_launch_clocks 60 16] advanced clock_nets
   write_summary advanced
@@ -263,7 +264,7 @@ if {!$resume} {
       }
     }
   }
-  foreach net $clock_nets {
+  foreach net [concat $clock_nets $port_nets] {
     dict set touched [$net getName] $net
   }
   detailed_placement
@@ -356,17 +357,16 @@ write_summary eco
 # The route of the touched nets costs setup: on the fold, +0.9 ps before it
 # and -30.9 ps after. A cell of another threshold voltage has the same
 # layout in this library, so a swap needs no new route and the extracted
-# wires still hold. Each round puts every logic cell on the failing setup
-# paths at SS onto SLVT, by odb so that no wire is touched (repair_timing's
-# own Vt swaps left 140 of the bank's nets without wires), and takes back a
-# swap on any path that then misses hold at SS or FF, or misses it by more
-# than before. Clock cells, flops and the barred masters keep their Vt.
-proc faster_master {inst} {
+# wires still hold. Each round puts every logic cell on the setup paths at
+# SS that keep less than margin ps onto SLVT, by odb so that no wire is
+# touched (repair_timing's own Vt swaps left 140 of the bank's nets without
+# wires), and takes back a swap on any path that then misses hold at SS or
+# FF, or misses it by more than before. Other clock cells, other flops and
+# the barred masters keep their Vt.
+# The master named target for a logic cell, or NULL for a barred master, a
+# cell on a clock net or a master of another width.
+proc logic_twin {inst target} {
   global dont_use_cells
-  set name [[$inst getMaster] getName]
-  if {![regsub {_(R|L)$} $name {_SL} target]} {
-    return NULL
-  }
   foreach pattern $dont_use_cells {
     if {[string match $pattern $target]} {
       return NULL
@@ -378,94 +378,301 @@ proc faster_master {inst} {
       return NULL
     }
   }
+  set master [[ord::get_db] findMaster $target]
+  if {$master == "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+    return NULL
+  }
+  return $master
+}
+
+proc faster_master {inst} {
+  if {![regsub {_(R|L)$} [[$inst getMaster] getName] {_SL} target]} {
+    return NULL
+  }
+  return [logic_twin $inst $target]
+}
+
+# The launch register of a failing path and the leaf buffer that clocks it
+# go onto SLVT as well, the flop by its own master's SLVT twin (on the fold's
+# first round, the walkers' three launch leaves in SLVT took -16.5 to
+# -6.2 ps, read in a session of its own); a round whose leaf swaps leave a
+# port register further from the mean than before, and beyond the port
+# skew limit less 2 ps, takes them back.
+proc faster_clock_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(SDFH|DFFH|BUFx)} $name] || ![regsub {_(R|L)$} $name {_SL} target]} {
+    return NULL
+  }
   return [[ord::get_db] findMaster $target]
 }
 
-proc vt_swap_setup {spef max_rounds} {
+proc launch_leaf {db_inst} {
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" && [$net getFirstOutput] != "NULL"} {
+      set leaf [[$net getFirstOutput] getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]]} {
+        return $leaf
+      }
+    }
+  }
+  return NULL
+}
+
+proc port_worst {} {
+  set constant_ports {scan_en test_mode}
+  if {[info exists ::port_skew_balance]} {
+    set constant_ports [lindex $::port_skew_balance 1]
+  }
+  return [worst_offset [port_register_offsets clk [port_register_pins clk $constant_ports] {SS FF}]]
+}
+
+# Reads the extracted wires again at every analysis corner, after swaps.
+proc read_wires {spef} {
   global analysis_corners
-  set block [ord::get_db_block]
+  foreach corner $analysis_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Puts back the masters of the swaps, in the caller's dict named var, of
+# every cell on the given paths, and with with_leaf the leaf buffer of their
+# launch register; returns how many.
+proc take_back_swaps {var path_ends with_leaf} {
+  upvar 1 $var swapped
+  set count 0
+  foreach path_end $path_ends {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin instance] != "NULL" && [get_full_name [$pin instance]] ne ""} {
+        lappend names [[sta::sta_to_db_inst [$pin instance]] getName]
+      }
+    }
+    set start [[get_property $path_end startpoint] instance]
+    if {$with_leaf && $start != "NULL" && [get_full_name $start] ne ""} {
+      set leaf [launch_leaf [sta::sta_to_db_inst $start]]
+      if {$leaf != "NULL"} {
+        lappend names [$leaf getName]
+      }
+    }
+    foreach name $names {
+      if {[dict exists $swapped $name] && [lindex [dict get $swapped $name] 1] != "NULL"} {
+        lassign [dict get $swapped $name] db_inst master
+        $db_inst swapMaster $master
+        dict set swapped $name [list $db_inst NULL]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Swaps are kept by database name: {name {instance master}}, the master
+# NULL once taken back, so that no later round swaps it again.
+proc vt_swap_setup {spef max_rounds margin} {
+  global analysis_corners
   set hold_floor [expr {1e12 * min(0.0, [sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min])}]
+  set port_limit [expr {0.05 * [get_property [get_clocks clk] period] - 2.0}]
   set swapped [dict create]
   set taken_back 0
   for {set round 0} {$round < $max_rounds} {incr round} {
     set setup_before [sta::worst_slack_scene SS max]
+    set port_before [port_worst]
     set this_round {}
+    set leaves {}
     foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max 0] {
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set candidates {}
       foreach pin [[$path_end path] pins] {
-        set name [get_full_name [$pin instance]]
-        if {$name eq "" || [dict exists $swapped $name]} {
+        set inst [$pin instance]
+        if {$inst == "NULL" || [get_full_name $inst] eq ""} {
           continue
         }
-        set inst [$block findInst $name]
-        if {$inst == "NULL"} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        lappend candidates $db_inst [faster_master $db_inst] 0
+      }
+      set start [[get_property $path_end startpoint] instance]
+      if {$start != "NULL" && [get_full_name $start] ne ""} {
+        set db_start [sta::sta_to_db_inst $start]
+        if {[[$db_start getMaster] isSequential]} {
+          lappend candidates $db_start [faster_clock_master $db_start] 0
+          set leaf [launch_leaf $db_start]
+          if {$leaf != "NULL"} {
+            lappend candidates $leaf [faster_clock_master $leaf] 1
+          }
+        }
+      }
+      foreach {db_inst target is_leaf} $candidates {
+        set name [$db_inst getName]
+        if {$target == "NULL" || [dict exists $swapped $name] || [$target getWidth] != [[$db_inst getMaster] getWidth]} {
           continue
         }
-        set target [faster_master $inst]
-        if {$target == "NULL"} {
-          continue
-        }
-        dict set swapped $name [$inst getMaster]
-        $inst swapMaster $target
+        dict set swapped $name [list $db_inst [$db_inst getMaster]]
+        $db_inst swapMaster $target
         lappend this_round $name
+        if {$is_leaf} {
+          lappend leaves $name
+        }
       }
     }
     if {![llength $this_round]} {
       break
     }
-    foreach corner $analysis_corners {
-      read_spef -corner $corner $spef
+    read_wires $spef
+    set port_after [port_worst]
+    if {[llength $leaves] && $port_after > max($port_before, $port_limit)} {
+      foreach name $leaves {
+        lassign [dict get $swapped $name] db_inst master
+        $db_inst swapMaster $master
+        dict set swapped $name [list $db_inst NULL]
+        incr taken_back
+      }
+      puts [format "ECO: Vt round %d, %d leaf swaps taken back, port registers %.1f ps from the mean" $round [llength $leaves] $port_after]
+      read_wires $spef
     }
     for {set pass 0} {$pass < 10} {incr pass} {
       set again 0
       foreach scene {SS FF} {
-        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-                            -endpoint_path_count 1 -slack_max $hold_floor] {
-          foreach pin [[$path_end path] pins] {
-            set name [get_full_name [$pin instance]]
-            if {[dict exists $swapped $name] && [dict get $swapped $name] != "NULL"} {
-              [$block findInst $name] swapMaster [dict get $swapped $name]
-              # Kept in the dict, so that no later round swaps it again.
-              dict set swapped $name NULL
-              incr again
-            }
-          }
-        }
+        incr again [take_back_swaps swapped [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                                              -endpoint_path_count 1 -slack_max $hold_floor] 1]
       }
       if {!$again} {
         break
       }
       incr taken_back $again
+      read_wires $spef
     }
-    puts [format "ECO: Vt round %d, %d swaps, setup %.1f -> %.1f ps" $round [llength $this_round] \
-      [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_scene SS max] * 1e12}]]
-    if {[sta::worst_slack_scene SS max] >= 0} {
+    puts [format "ECO: Vt round %d, %d swaps (%d leaf buffers), setup %.1f -> %.1f ps" $round [llength $this_round] \
+      [llength $leaves] [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_scene SS max] * 1e12}]]
+    if {[sta::worst_slack_scene SS max] * 1e12 >= $margin} {
       break
     }
   }
   set ::vt_swapped $swapped
   set count [expr {[dict size $swapped] - $taken_back}]
-  puts "ECO: $count Vt swaps on the extracted wires kept, $taken_back taken back for hold"
+  puts "ECO: $count Vt swaps on the extracted wires kept, $taken_back taken back for hold or port skew"
   return [list $count $taken_back]
 }
-set swaps {0 0}
-file delete -force $stage_dir/vt_swaps.txt
-if {[sta::worst_slack_scene SS max] < 0} {
-  set swaps [vt_swap_setup $stage_dir/eco.spef 4]
-  write_summary vt_swap
-  set list [open $stage_dir/vt_swaps.txt w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::vt_swapped $name] && [dict get $::vt_swapped $name] != "NULL"} {
-      puts $list "$name [[$inst getMaster] getName]"
+# HOLD BY SLOWER VT ON THE EXTRACTED WIRES
+# The route of the touched nets can take hold below zero where the repair
+# left it above its margin: on the fold, +10.0 ps at FF before the route and
+# -4.0 ps after, on port inputs into the credit counter whose paths keep
+# about 10 ps of setup at SS, too little for a delay cell. Each round puts
+# the logic cells of the paths that keep less than margin ps of hold at SS
+# or FF one threshold slower (SLVT to LVT, LVT to RVT), and so the launch
+# flop, by odb as above, skipping cells that the setup swaps moved, and takes
+# back a swap on any setup path at SS that then keeps less than the margin,
+# or less than before; at most max_rounds rounds.
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_SL$} $name {_L} target] && ![regsub {_L$} $name {_R} target]} {
+    return NULL
+  }
+  return [logic_twin $inst $target]
+}
+
+proc vt_swap_hold {spef max_rounds margin} {
+  global analysis_corners
+  set setup_floor [expr {min($margin, 1e12 * [sta::worst_slack_scene SS max]) - 0.1}]
+  set slowed [dict create]
+  set taken_back 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set hold_before [expr {min([sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min])}]
+    set this_round 0
+    foreach scene {SS FF} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+          set inst [$pin instance]
+          if {$inst == "NULL" || [get_full_name $inst] eq ""} {
+            continue
+          }
+          set db_inst [sta::sta_to_db_inst $inst]
+          set name [$db_inst getName]
+          if {[dict exists $slowed $name] || [dict exists $::vt_swapped $name] || [[$db_inst getMaster] isSequential]} {
+            continue
+          }
+          set target [slower_master $db_inst]
+          if {$target == "NULL"} {
+            continue
+          }
+          dict set slowed $name [list $db_inst [$db_inst getMaster]]
+          $db_inst swapMaster $target
+          incr this_round
+        }
+        # A scan path from a flop's output straight into the next scan input
+        # has no logic cell: its launch flop goes one threshold slower.
+        set start [[get_property $path_end startpoint] instance]
+        if {$start != "NULL" && [get_full_name $start] ne ""} {
+          set db_start [sta::sta_to_db_inst $start]
+          set name [$db_start getName]
+          set master_name [[$db_start getMaster] getName]
+          if {![dict exists $slowed $name] && ![dict exists $::vt_swapped $name] && [regexp {^(SDFH|DFFH)} $master_name]
+              && ([regsub {_SL$} $master_name {_L} target] || [regsub {_L$} $master_name {_R} target])} {
+            set master [[ord::get_db] findMaster $target]
+            if {$master != "NULL" && [$master getWidth] == [[$db_start getMaster] getWidth]} {
+              dict set slowed $name [list $db_start [$db_start getMaster]]
+              $db_start swapMaster $master
+              incr this_round
+            }
+          }
+        }
+      }
+    }
+    if {!$this_round} {
+      break
+    }
+    read_wires $spef
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set again 0
+      incr again [take_back_swaps slowed [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+                                            -endpoint_path_count 1 -slack_max $setup_floor] 0]
+      if {!$again} {
+        break
+      }
+      incr taken_back $again
+      read_wires $spef
+    }
+    puts [format "ECO: hold Vt round %d, %d swaps, hold %.1f -> %.1f ps" $round $this_round \
+      [expr {$hold_before * 1e12}] [expr {1e12 * min([sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min])}]]
+    if {1e12 * min([sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min]) >= $margin} {
+      break
     }
   }
-  close $list
+  set count [expr {[dict size $slowed] - $taken_back}]
+  dict for {name entry} $slowed {
+    dict set ::vt_swapped $name $entry
+  }
+  puts "ECO: $count slower Vt swaps for hold kept, $taken_back taken back for setup"
+  return [list $count $taken_back]
 }
+
+set swaps {0 0}
+set hold_swaps {0 0}
+set ::vt_swapped [dict create]
+file delete -force $stage_dir/vt_swaps.txt
+# Both aim 2 ps above zero, for the final stage's own extraction.
+if {[sta::worst_slack_scene SS max] < 2e-12} {
+  set swaps [vt_swap_setup $stage_dir/eco.spef 6 2.0]
+  write_summary vt_swap
+}
+if {min([sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min]) < 2e-12} {
+  set hold_swaps [vt_swap_hold $stage_dir/eco.spef 4 2.0]
+  write_summary vt_hold
+}
+set list [open $stage_dir/vt_swaps.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::vt_swapped $name] && [lindex [dict get $::vt_swapped $name] 1] != "NULL"} {
+    puts $list "$name [[$inst getMaster] getName]"
+  }
+}
+close $list
 
 set report [open $stage_dir/timing.txt a]
 puts $report "$level eco: $violations router violations"
-puts $report "$level eco: [lindex $swaps 0] Vt swaps on the extracted wires kept, [lindex $swaps 1] taken back for hold"
+puts $report "$level eco: [lindex $swaps 0] Vt swaps on the extracted wires kept, [lindex $swaps 1] taken back for hold or port skew"
+puts $report "$level eco: [lindex $hold_swaps 0] slower Vt swaps for hold kept, [lindex $hold_swaps 1] taken back for setup"
 if {[info exists port_skew_balance]} {
   lassign $port_skew_balance clock constant_ports
   set offsets [port_register_offsets $clock [port_register_pins $clock $constant_ports] {SS FF}]

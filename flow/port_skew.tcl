@@ -16,7 +16,9 @@
 # - an early port register that no gate edit serves gets a BUFx4 in front of
 #   its clock pin (+31.6 ps at SS, +17.7 at FF), on the same condition;
 # - the leaf buffer of a late port register becomes a BUFx12f in SLVT
-#   (-18.6 ps at SS, -9.4 at FF, from a BUFx8 in LVT driving 12 registers).
+#   (-18.6 ps at SS, -9.4 at FF, from a BUFx8 in LVT driving 12 registers);
+# - a port register still late beyond the aim moves up the tree.
+# It returns the clock nets whose sinks changed, to be routed again.
 # The aim is the limit less a guard for the step to routed wires.
 
 set port_gate_delay {SS 22.5 FF 14.0}
@@ -170,4 +172,66 @@ proc balance_port_registers {clock constant_ports {guard 12.0}} {
     $leaf swapMaster $faster
   }
   puts [format "port registers: %d clock buffers; worst %.1f ps from the mean as predicted, leaf swaps aside" $index [worst_offset $offsets]]
+
+  # A port register still late beyond the aim after its leaf's swap (on the
+  # eighth pass's first top, twelve spread-port registers at the end of a west
+  # margin clock wire stood 52 to 58 ps after the mean at sign-off) moves up
+  # the tree to the first buffer's input, at most three levels up, where it
+  # then stands within the aim at SS and FF, measured on the wires as they
+  # are, alone or behind a BUFx4 of its own.
+  set nets {}
+  set offsets [port_register_offsets $clock $registers $corners]
+  dict for {full corner_offsets} $offsets {
+    if {[tcl::mathfunc::max {*}[dict values $corner_offsets]] <= $aim} {
+      continue
+    }
+    set pin [sta::find_pin $full]
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf_net [$iterm getNet]
+    set before [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    # Up the tree through buffers, at most three levels, to the first net
+    # where the register stands within the aim, with or without a BUFx4.
+    set net $leaf_net
+    set chosen ""
+    for {set level 1} {$level <= 3 && $chosen eq ""} {incr level} {
+      if {[$net getFirstOutput] == "NULL"} {
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] == "NULL"} {
+        break
+      }
+      set after [::clock_arrival::at_vertex [lindex [[sta::find_pin [$driver getName]/A] vertices] 0] rise]
+      set worst 0.0
+      set worst_buffered 0.0
+      foreach corner $corners {
+        set offset [expr {[dict get $corner_offsets $corner] - 1e12 * ([dict get $before $clock $corner] - [dict get $after $clock $corner])}]
+        set worst [expr {max($worst, abs($offset))}]
+        set worst_buffered [expr {max($worst_buffered, abs($offset + [dict get $port_register_delay $corner]))}]
+      }
+      set net [[$driver findITerm A] getNet]
+      if {$worst <= $aim} {
+        set chosen [list $net 0 $worst $level]
+      } elseif {$worst_buffered <= $aim} {
+        set chosen [list $net 1 $worst_buffered $level]
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "port registers: %s keeps its leaf, %.1f ps from the mean, no net up to three buffers earlier within the aim" \
+        $full [tcl::mathfunc::max {*}[dict values $corner_offsets]]]
+      continue
+    }
+    lassign $chosen parent_net buffered worst level
+    $iterm disconnect
+    $iterm connect $parent_net
+    lappend nets $leaf_net $parent_net
+    if {$buffered} {
+      # Behind a BUFx4 of its own, as an early port register above.
+      clock_buffer_before $iterm BUFx4_ASAP7_75t_L port_clock_buffer_$index
+      incr index
+    }
+    puts [format "port registers: %s moved from %s to %s, %d levels up%s, %.1f ps from the mean as predicted" $full \
+      [$leaf_net getName] [$parent_net getName] $level [expr {$buffered ? " behind a BUFx4" : ""}] $worst]
+  }
+  return $nets
 }
