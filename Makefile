@@ -168,8 +168,8 @@ $(BUILD)/$(1)/eco/done: $(BUILD)/$(1)/eco/inputs.sha
 	  grep -qs "restart from repaired.odb" run_$$$$attempt.log run_$$$$attempt.out && [ $$$$attempt -lt 4 ] || { tail -20 run_$$$$attempt.log; exit 1; }; \
 	done
 	cd $(BUILD)/$(1)/eco && if [ -s vt_swaps.txt ]; then \
-	  STAGE_DIR=$$$$PWD $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log vt_swaps.log $(abspath flow/vt_swaps.tcl) > /dev/null \
-	  || { tail -20 vt_swaps.log; exit 1; }; fi
+	  STAGE_DIR=$$$$PWD $(OPENROAD) -threads $(NUM_CORES) -no_splash -no_init -exit -log vt_swaps.log $(abspath flow/vt_swaps.tcl) > vt_swaps.out 2>&1 \
+	  || { tail -20 vt_swaps.out; exit 1; }; fi
 	cat $(BUILD)/$(1)/eco/timing.txt
 	touch $$@
 

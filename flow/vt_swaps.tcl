@@ -9,7 +9,11 @@ foreach line [split [string trim [read $stream]] \n] {
   if {$line eq ""} {
     continue
   }
-  lassign $line name master_name
+  # Database names keep their escapes (\[), so the line is split on its
+  # blank rather than read as a Tcl list.
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> name master_name]} {
+    error "vt swaps: unreadable line: $line"
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst == "NULL" || $master == "NULL"} {
