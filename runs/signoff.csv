@@ -34,10 +34,10 @@ hfu_fold,core_area_um2,11796.5
 hfu_fold,die_area_um2,12460.9
 hfu_fold,excepted_endpoints,0
 hfu_fold,exceptions,1
-hfu_fold,hold_slack_ns,-0.004092
+hfu_fold,hold_slack_ns,0.002474
 hfu_fold,period_ns,0.909
-hfu_fold,power_mw,19.8119
-hfu_fold,setup_slack_ns,-0.016544
+hfu_fold,power_mw,19.8181
+hfu_fold,setup_slack_ns,0.002021
 hfu_fold,synth_cells,37470
 hfu_fold,timed_endpoints,27616
 hfu_fold,wire_length_um,264974
@@ -50,17 +50,17 @@ roslyn_hfu,bench_read_latency_max,7
 roslyn_hfu,bench_read_latency_min,7
 roslyn_hfu,bench_same_address_rate_x100,100
 roslyn_hfu,bench_spread_rate_x100,400
-roslyn_hfu,cell_area_um2,2961.59
+roslyn_hfu,cell_area_um2,3025.71
 roslyn_hfu,core_area_um2,59127.1
 roslyn_hfu,die_area_um2,60197.4
 roslyn_hfu,excepted_endpoints,3252
 roslyn_hfu,exceptions,11
-roslyn_hfu,hold_slack_ns,-0.004066
+roslyn_hfu,hold_slack_ns,0.000859
 roslyn_hfu,max_delays_ns,0.9
 roslyn_hfu,period_ns,0.909
-roslyn_hfu,power_mw,147.882
+roslyn_hfu,power_mw,148.125
 roslyn_hfu,read_latency_difference,0
-roslyn_hfu,setup_slack_ns,-0.009755
+roslyn_hfu,setup_slack_ns,0.004315
 roslyn_hfu,synth_cells,15138
 roslyn_hfu,timed_endpoints,19986
-roslyn_hfu,wire_length_um,235878
+roslyn_hfu,wire_length_um,237817

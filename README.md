@@ -8,12 +8,12 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change. The fifth pass (runs/fifth-pass.rst) rebuilt every level from the committed files into an empty build folder and ran sign-off on each. The sixth pass (runs/sixth-pass.rst) ran the ECO stage in full on the fold and signed the fold off from it. The seventh pass (runs/seventh-pass.rst) rebuilt the bank and the fold into an empty build folder, signed the bank off again, and took the fold through an ECO stage with useful skew at its failing launch registers and Vt swaps on the extracted wires.
+The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change. The fifth pass (runs/fifth-pass.rst) rebuilt every level from the committed files into an empty build folder and ran sign-off on each. The sixth pass (runs/sixth-pass.rst) ran the ECO stage in full on the fold and signed the fold off from it. The seventh pass (runs/seventh-pass.rst) rebuilt the bank and the fold into an empty build folder, signed the bank off again, and took the fold through an ECO stage with useful skew at its failing launch registers and Vt swaps on the extracted wires. The eighth pass (runs/eighth-pass.rst) routed and signed off the top on those views, added Vt swaps at the launch flops and clock leaves and slower Vt for hold after the ECO route, signed the fold off, and rebuilt the top on it.
 
 - The bank partition stands at SIGNOFF PASS, with all 27 checks passed (fifth pass, and again on the seventh pass's rebuild).
-- The fold partition, built through the ECO stage, ends SIGNOFF OPEN with 26 checks passed, on slack alone (seventh pass): setup -16.5 ps at SS in mode func on six endpoints of the send walker, whose launch register sits on a late branch of the register tree, and hold -4.1 ps at FF on four port inputs into the credit counter (-0.8 ps at TT). Mode shift passes setup. The ECO stage clocked the head-register copies that launched the sixth pass's worst paths (-30.9 ps) one buffer earlier. A one-hot head pointer in the reorder buffer was tried on a separate build and is not in the committed RTL (runs/sixth-pass.rst).
-- The top, built against the fifth pass's fold views and not yet rebuilt on an ECO fold, was routed with 0 violations. Its sign-off run ends SIGNOFF FAIL with 20 checks passed; apart from slack, port skew and the fold's level, every failure was a second-pass pending row that matched nothing, now removed. The open misses are setup -9.8 ps at SS, hold -2.3 ps at SS and -4.1 ps at FF, one endpoint each, and port skew 59.0 ps against 45.5 ps (102 of 940 registers at SS). Its ECO stage now moves the port registers' clocks on extracted wires (flow/port_skew.tcl); on the fifth pass's routed top that brought the worst port register from 59.0 to 42.6 ps before routing (runs/sixth-pass.rst). Slew, clock slew, the LEF match, routing, LVS, DRC and IR drop (1.98%) pass.
-- Flat timing, the scan shift and idle power ran on the fifth pass's final netlists, not on the sixth or seventh pass's fold.
+- The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
+- The top, routed through its ECO stage on the seventh pass's partition views (eighth pass), ends SIGNOFF FAIL with 26 checks passed: setup +4.3 ps at SS and hold +0.9 ps at FF pass in both modes, and its failures were the two pending slack rows, which matched nothing and are removed; port skew stays open at 57.8 ps against 45.5 ps on the twelve flow-control registers of the spread ports, and the fold's level was open. Routing, DRC, LVS and IR drop (1.98%) pass. Its rebuild on the eighth pass's fold views reached global route with setup -0.0 ps and FF hold -18.7 ps after repair; its detailed route, ECO stage and sign-off are not yet in the record.
+- Flat timing ran on the eighth pass's first top with the seventh pass's fold, and the fold's scan shift on its eighth-pass netlist; idle power ran on the fifth pass's final netlists only.
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
 
@@ -34,12 +34,12 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (seventh pass); fold: setup -16.5 ps (func; shift passes), SS hold -0.004 ps, FF hold -4.1 ps (seventh pass); top: setup -9.8 ps, SS hold -2.3 ps, FF hold -4.1 ps (fifth pass) | signoff on each level, runs/fifth-pass.rst, runs/seventh-pass.rst |
-| setup and hold, flat across both levels | setup -53.9 ps at SS (the fold's drain path), hold -1.2 ps at SS and -32.8 ps at FF in mode func (top registers behind the noc ports) | scripts/flat_timing.sh, runs/fifth-pass.rst |
-| SLVT at most 25% of cells | bank 3.4%, fold 12.4% (seventh pass), top 7.1% (fifth pass), final | scripts/vt_share.tcl, runs/fifth-pass.rst, runs/seventh-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (seventh pass); fold: setup +2.0 ps, FF hold +2.5 ps (eighth pass); top on the seventh pass's fold: setup +4.3 ps, FF hold +0.9 ps (eighth pass) | signoff on each level, runs/seventh-pass.rst, runs/eighth-pass.rst |
+| setup and hold, flat across both levels | setup -31.6 ps at SS (the top's `core_reset` into the fold), hold -10.6 ps at FF in mode func (top registers behind the spread and noc ports), on the top of the eighth pass's first build with the seventh pass's fold | scripts/flat_timing.sh, runs/eighth-pass.rst |
+| SLVT at most 25% of cells | bank 3.4% (seventh pass), fold 12.5% (eighth pass), top 7.1% (fifth pass), final | scripts/vt_share.tcl, runs/fifth-pass.rst, runs/seventh-pass.rst, runs/eighth-pass.rst |
 | idle standard-cell power at most 15% of full load | 12.00% (4.11 of 34.28 mW at TT) | scripts/idle_power.sh on the sign-off netlists and parasitics, runs/fifth-pass.rst |
 | static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 1.98% | signoff on each level, runs/fifth-pass.rst |
-| clock skew at port registers | bank 29.8 ps, fold 45.2 ps (seventh pass), top 59.0 ps at SS (limit 45.5 ps); at the partition boundaries up to 102.3 ps at SS and 73.3 ps at FF from each partition's mean (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/fifth-pass.rst |
+| clock skew at port registers | bank 29.8 ps, fold 39.3 ps (eighth pass), top 57.8 ps at FF on the seventh pass's fold (limit 45.5 ps); at the partition boundaries up to 135.8 ps at SS and 88.1 ps at FF from each partition's mean (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/eighth-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 97.9% branches | signoff coverage, top bench |
@@ -58,7 +58,7 @@ The test command is `make ci` (the CI script `.ci/run` calls it). It runs `signo
 | `make bank-place`, `fold-place`, `top-place` | one level; every stage reruns only when the content of its inputs changes |
 | `make check` | floorplan and scan checks on every placed level |
 | `make route`, `make final` | clock tree, routing, fill, GDS and the final views of every level; a route stage stopped in detailed routing restarts from its saved global route |
-| `make bank-eco`, `fold-eco`, `top-eco` | on a level's routed database, with its extracted wires read before the SDC: at the top the port registers' clocks are moved (flow/port_skew.tcl), failing launch registers are clocked one buffer earlier, slew, setup and hold are repaired and the touched nets routed again (flow/eco.tcl), then failing paths get Vt swaps on the new extracted wires (flow/vt_swaps.tcl puts them into the routed database); the fold and the top take their final stage from it, and a stage stopped in detailed routing on DRT-1231 runs again from its repaired database |
+| `make bank-eco`, `fold-eco`, `top-eco` | on a level's routed database, with its extracted wires read before the SDC: at the top the port registers' clocks are moved (flow/port_skew.tcl), failing launch registers are clocked one buffer earlier, slew, setup and hold are repaired and the touched nets routed again (flow/eco.tcl), then failing paths get Vt swaps on the new extracted wires, their launch flops and clock leaves too, and paths short of hold get cells one threshold slower (flow/vt_swaps.tcl puts both into the routed database); the fold and the top take their final stage from it, and a stage stopped in detailed routing on DRT-1231 runs again from its repaired database |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and resolved SDCs of every level, and the unit's flattened netlist, in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` on each level (partitions first) and the project's own checks; it takes hours and runs outside CI |
 | `make flat-timing` | flat timing across the levels in sta, in func and shift modes, on every level's final netlist and SPEF (scripts/flat_timing.sh, which also takes `--sdc FILE`) |
