@@ -222,7 +222,7 @@ if {!$resume} {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] == "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [$inst getName]
     }
   }
   global_route -start_incremental
@@ -268,8 +268,10 @@ if {!$resume} {
     dict set touched [$net getName] $net
   }
   detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] == "LOCKED"} {
+  # By name: the port-register balance can remove a leaf buffer.
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst != "NULL" && [$inst getPlacementStatus] == "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }

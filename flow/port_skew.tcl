@@ -233,5 +233,34 @@ proc balance_port_registers {clock constant_ports {guard 12.0}} {
     puts [format "port registers: %s moved from %s to %s, %d levels up%s, %.1f ps from the mean as predicted" $full \
       [$leaf_net getName] [$parent_net getName] $level [expr {$buffered ? " behind a BUFx4" : ""}] $worst]
   }
-  return $nets
+
+  # A leaf buffer left without a sink goes, with its net: on the eighth
+  # pass's rebuilt top, four such leaves stopped the detailed route on
+  # DRT-0222 (an output pin that no guide visits).
+  set kept {}
+  set gone {}
+  foreach net [lsort -unique $nets] {
+    set sinks 0
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks || [$net getFirstOutput] == "NULL" || [llength [$net getITerms]] != 1} {
+      lappend kept $net
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    lappend gone [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input_net != "NULL"} {
+      lappend kept $input_net
+    }
+  }
+  if {[llength $gone]} {
+    puts "port registers: [llength $gone] leaf buffers left without a sink removed: [join $gone {, }]"
+  }
+  return [lsort -unique $kept]
 }
