@@ -12,7 +12,7 @@ The design is not signed off. Every level reached GDS and a full sign-off run in
 
 - The bank partition stands at SIGNOFF PASS, with all 27 checks passed (fifth pass, and again on the seventh pass's rebuild).
 - The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
-- The top, routed through its ECO stage on the seventh pass's partition views (eighth pass), ends SIGNOFF FAIL with 26 checks passed: setup +4.3 ps at SS and hold +0.9 ps at FF pass in both modes, and its failures were the two pending slack rows, which matched nothing and are removed; port skew stays open at 57.8 ps against 45.5 ps on the twelve flow-control registers of the spread ports, and the fold's level was open. Routing, DRC, LVS and IR drop (1.98%) pass. Its rebuild on the eighth pass's fold views reached global route with setup -0.0 ps and FF hold -18.7 ps after repair; its detailed route, ECO stage and sign-off are not yet in the record.
+- The top, routed through its ECO stage on the seventh pass's partition views (eighth pass), ends SIGNOFF FAIL with 26 checks passed: setup +4.3 ps at SS and hold +0.9 ps at FF pass in both modes, and its failures were the two pending slack rows, which matched nothing and are removed; port skew stays open at 57.8 ps against 45.5 ps on the twelve flow-control registers of the spread ports, and the fold's level was open. Routing, DRC, LVS and IR drop (1.98%) pass. Its rebuild on the eighth pass's fold views was routed with 0 violations, but its ECO stage stopped in detailed routing on four leaf buffers that the port-register balance had emptied; the balance now removes such leaves, which has not yet run in the flow (runs/eighth-pass.rst).
 - Flat timing ran on the eighth pass's first top with the seventh pass's fold, and the fold's scan shift on its eighth-pass netlist; idle power ran on the fifth pass's final netlists only.
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
