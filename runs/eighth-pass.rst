@@ -93,13 +93,13 @@ The route stage's detailed route ended at 0 violations; extracted, setup -9.5 ps
 
 The ECO stage read setup -0.5 ps and hold +4.1 ps at SS and -36.5 ps at FF once the SDC had chosen its port references on the extracted wires, with the worst port register 61.8 ps from the mean. The port-register balance put 22 clock buffers in, swapped fifteen leaf buffers, and moved 142 port registers up the tree: 137 of them (the network input registers ``fold_flit`` among them) two levels up behind a BUFx4 of their own, predicted at 30.8 ps from the mean, four one level up and one two levels up alone. Hold then read -73.2 ps at SS and -99.0 ps at FF; after repair (328 cells, 485 nets routed again) setup +5.7 ps, hold +6.4 ps at SS and -25.8 ps at FF. The first run's detailed route stopped on DRT-1231 at ``u_apb.descriptor_base[3][4]/SE``; the Makefile ran the stage again from its repaired database, and that run's full global route left four leaf buffers (``clkbuf_leaf_16``, ``_17``, ``_18`` and ``_20_clk_regs``), whose every register had moved, with an output pin that no guide visits, and the detailed route stopped on DRT-0222. The balance now removes a leaf buffer that it leaves without a sink, with its net. That change has not run in the flow, and the top's rebuild stopped here, so its sign-off figures are those of the first build above.
 
-The changed stage was tried on the rebuilt top's routed database in a folder of its own (the committed scripts, run by hand): the balance removed eleven emptied leaf buffers, and after repair (312 cells, 465 nets routed again) setup read +5.7 ps, hold +26.6 ps at SS and +4.4 ps at FF, against -25.8 ps at FF with the empty leaves left in. Its first detailed route stopped on DRT-1231 at ``u_apb.descriptor_base[3][4]/SE``, as in the flow's run, and the restart from its repaired database had not ended when this record was written.
+The changed stage was tried on the rebuilt top's routed database in a folder of its own (the committed scripts, run by hand): the balance removed eleven emptied leaf buffers, and after repair (312 cells, 465 nets routed again) setup read +5.7 ps, hold +26.6 ps at SS and +4.4 ps at FF, against -25.8 ps at FF with the empty leaves left in. Its first detailed route stopped on DRT-1231 at ``u_apb.descriptor_base[3][4]/SE``, as in the flow's run; the restart from its repaired database routed with 0 violations, but extracted it read setup -33.8 ps, hold -187.7 ps at SS and -197.0 ps at FF, and the worst port register 200.8 ps from the mean; the Vt steps took setup to -17.9 ps and left hold at -194.7 ps. The moves of port registers up the tree, judged on the wires before the route, fell apart once the moved clock nets were routed; the cause was not traced, and the balance's moves and leaf removal stand as open, not as a result.
 
 Open
 ----
 
 - The top on the eighth pass's fold: its ECO stage with the removal of emptied leaves, the final stage and sign-off. Its tree came out far worse for hold than the first build's on the seventh pass's views (-42.5 against -17.5 ps at FF after repair); the cause was not traced.
-- The top's port skew (57.8 ps on the first build), whose late registers the balance now moves up the tree; on the rebuild it predicted the worst at 30.8 ps.
+- The top's port skew (57.8 ps on the first build), whose late registers the balance now moves up the tree; on the rebuild it predicted the worst at 30.8 ps, and the trial's route then read 200.8 ps, so the moves need to be judged on routed clock nets before the flow can rely on them.
 - The fold's ECO stage is run again by the next build, since ``flow/port_skew.tcl`` and ``flow/eco.tcl`` changed after it; the changes do not touch the fold's path through them, which has no port-register balance.
 - The useful-skew step finds no register whose name has brackets and does not check the port skew of a register that it moves.
 - Flat timing on the final netlists of the eighth pass's fold and a rebuilt top; idle power on them; the top's scan flush; the boundary skew (135.8 ps at SS against 20 ps); ``make signoff`` as one command from a clean checkout.
