@@ -268,7 +268,7 @@ if {!$resume} {
     dict set touched [$net getName] $net
   }
   detailed_placement
-  # By name: the port-register balance can remove a leaf buffer.
+  # By name, so that a cell removed since is passed over.
   foreach name $locked {
     set inst [$block findInst $name]
     if {$inst != "NULL" && [$inst getPlacementStatus] == "LOCKED"} {

@@ -16,9 +16,9 @@
 # - an early port register that no gate edit serves gets a BUFx4 in front of
 #   its clock pin (+31.6 ps at SS, +17.7 at FF), on the same condition;
 # - the leaf buffer of a late port register becomes a BUFx12f in SLVT
-#   (-18.6 ps at SS, -9.4 at FF, from a BUFx8 in LVT driving 12 registers);
-# - a port register still late beyond the aim moves up the tree.
-# It returns the clock nets whose sinks changed, to be routed again.
+#   (-18.6 ps at SS, -9.4 at FF, from a BUFx8 in LVT driving 12 registers).
+# Port registers still late beyond the aim are reported. The ECO stage
+# routes again every net whose pins changed.
 # The aim is the limit less a guard for the step to routed wires.
 
 set port_gate_delay {SS 22.5 FF 14.0}
@@ -173,94 +173,21 @@ proc balance_port_registers {clock constant_ports {guard 12.0}} {
   }
   puts [format "port registers: %d clock buffers; worst %.1f ps from the mean as predicted, leaf swaps aside" $index [worst_offset $offsets]]
 
-  # A port register still late beyond the aim after its leaf's swap (on the
-  # eighth pass's first top, twelve spread-port registers at the end of a west
-  # margin clock wire stood 52 to 58 ps after the mean at sign-off) moves up
-  # the tree to the first buffer's input, at most three levels up, where it
-  # then stands within the aim at SS and FF, measured on the wires as they
-  # are, alone or behind a BUFx4 of its own.
-  set nets {}
+  # On the eighth pass's rebuilt top, late port registers were moved up the
+  # tree to a parent net, judged on the wires before the route: the
+  # balance predicted the worst at 30.8 ps from the mean, and after the
+  # moved clock nets were routed it read 200.8 ps, with hold at -197.0 ps at
+  # FF. Those moves are taken out; a port register late beyond the aim after
+  # its leaf's swap stays where it is and is reported.
+  set late 0
   set offsets [port_register_offsets $clock $registers $corners]
   dict for {full corner_offsets} $offsets {
-    if {[tcl::mathfunc::max {*}[dict values $corner_offsets]] <= $aim} {
-      continue
-    }
-    set pin [sta::find_pin $full]
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf_net [$iterm getNet]
-    set before [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    # Up the tree through buffers, at most three levels, to the first net
-    # where the register stands within the aim, with or without a BUFx4.
-    set net $leaf_net
-    set chosen ""
-    for {set level 1} {$level <= 3 && $chosen eq ""} {incr level} {
-      if {[$net getFirstOutput] == "NULL"} {
-        break
-      }
-      set driver [[$net getFirstOutput] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] == "NULL"} {
-        break
-      }
-      set after [::clock_arrival::at_vertex [lindex [[sta::find_pin [$driver getName]/A] vertices] 0] rise]
-      set worst 0.0
-      set worst_buffered 0.0
-      foreach corner $corners {
-        set offset [expr {[dict get $corner_offsets $corner] - 1e12 * ([dict get $before $clock $corner] - [dict get $after $clock $corner])}]
-        set worst [expr {max($worst, abs($offset))}]
-        set worst_buffered [expr {max($worst_buffered, abs($offset + [dict get $port_register_delay $corner]))}]
-      }
-      set net [[$driver findITerm A] getNet]
-      if {$worst <= $aim} {
-        set chosen [list $net 0 $worst $level]
-      } elseif {$worst_buffered <= $aim} {
-        set chosen [list $net 1 $worst_buffered $level]
-      }
-    }
-    if {$chosen eq ""} {
-      puts [format "port registers: %s keeps its leaf, %.1f ps from the mean, no net up to three buffers earlier within the aim" \
-        $full [tcl::mathfunc::max {*}[dict values $corner_offsets]]]
-      continue
-    }
-    lassign $chosen parent_net buffered worst level
-    $iterm disconnect
-    $iterm connect $parent_net
-    lappend nets $leaf_net $parent_net
-    if {$buffered} {
-      # Behind a BUFx4 of its own, as an early port register above.
-      clock_buffer_before $iterm BUFx4_ASAP7_75t_L port_clock_buffer_$index
-      incr index
-    }
-    puts [format "port registers: %s moved from %s to %s, %d levels up%s, %.1f ps from the mean as predicted" $full \
-      [$leaf_net getName] [$parent_net getName] $level [expr {$buffered ? " behind a BUFx4" : ""}] $worst]
-  }
-
-  # A leaf buffer left without a sink goes, with its net: on the eighth
-  # pass's rebuilt top, four such leaves stopped the detailed route on
-  # DRT-0222 (an output pin that no guide visits).
-  set kept {}
-  set gone {}
-  foreach net [lsort -unique $nets] {
-    set sinks 0
-    foreach net_iterm [$net getITerms] {
-      if {[$net_iterm isInputSignal]} {
-        incr sinks
-      }
-    }
-    if {$sinks || [$net getFirstOutput] == "NULL" || [llength [$net getITerms]] != 1} {
-      lappend kept $net
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    set input_net [[$driver findITerm A] getNet]
-    lappend gone [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if {$input_net != "NULL"} {
-      lappend kept $input_net
+    set latest [tcl::mathfunc::max {*}[dict values $corner_offsets]]
+    if {$latest > $aim} {
+      incr late
+      puts [format "port registers: %s stays %.1f ps after the mean" $full $latest]
     }
   }
-  if {[llength $gone]} {
-    puts "port registers: [llength $gone] leaf buffers left without a sink removed: [join $gone {, }]"
-  }
-  return [lsort -unique $kept]
+  puts "port registers: $late beyond the aim after the balance"
+  return {}
 }

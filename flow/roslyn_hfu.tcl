@@ -72,11 +72,114 @@ set cts_options {-sink_clustering_size 12 -sink_clustering_max_diameter 25 -bala
 # 167 ps of slew at TT.
 source $flow_dir/clock_clusters.tcl
 
+# CLOCK BUFFER PLACEMENT
+# The builder places a branch buffer by its own estimate of the tree, which
+# leaves some buffers far from the sinks they drive. On the eighth pass's
+# rebuilt top, a buffer that repair_clock_nets added in the fold strip at
+# (171.6, 149.0) drove 14 leaves of the north margin's network registers,
+# 60 to 140 um away along one wire, and the fold_flit registers behind them
+# stood 89.4 ps after the registers' mean clock arrival at SS and 83.8 ps at
+# FF (estimated wires, before repair), which missed hold on the noc inputs
+# and the port skew limit. After the tree, each buffer that drives two sinks
+# or more, and stands more than 40 um from its farthest sink, moves to the
+# median of its sinks' pins where that brings the farthest sink 40 um
+# closer and the point lies outside the partitions, deepest buffers first;
+# its single input wire then carries the distance. On the same tree, six
+# clk and six pclk buffers moved; the fold_flit registers came to 42.6 ps at
+# SS and 34.3 ps at FF, and the spread of every clk register from -59.2 to
+# +95.4 ps at SS to -60.0 to +74.5 ps, from -35.4 to +88.0 ps at FF to
+# -35.6 to +40.8 ps, with the mean unchanged. A single-sink buffer stays:
+# moving it only moves its wire.
+proc clock_buffer_sinks {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc relocate_clock_buffers {clock reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  # Buffers of the clock's tree, deepest first.
+  set levels {}
+  set nets [list [[$block findBTerm $clock] getNet]]
+  set depth 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+          set out [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+          if {$out != "NULL"} {
+            if {[string match BUF* $master]} {
+              dict set levels $inst $depth
+            }
+            lappend next $out
+          }
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  set moved 0
+  set order [lsort -stride 2 -index 1 -integer -decreasing $levels]
+  foreach {inst depth} $order {
+    set out [[$inst findITerm Y] getNet]
+    set points [clock_buffer_sinks $out]
+    if {[llength $points] < 2} continue
+    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+    set mid [expr {[llength $points] / 2}]
+    set tx [lindex $xs $mid]
+    set ty [lindex $ys $mid]
+    lassign [$inst getLocation] x y
+    set far 0
+    foreach p $points {
+      set far [expr {max($far, abs([lindex $p 0] - $x) + abs([lindex $p 1] - $y))}]
+    }
+    set far_new 0
+    foreach p $points {
+      set far_new [expr {max($far_new, abs([lindex $p 0] - $tx) + abs([lindex $p 1] - $ty))}]
+    }
+    if {$far <= $reach || $far_new >= $far - $reach || [inside_block $tx $ty]} continue
+    puts [format "clock buffers: %s (%d sinks) from %.1f %.1f to %.1f %.1f, farthest sink %.1f -> %.1f um" [$inst getName] [llength $points] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] \
+      [expr {$far / double($dbu)}] [expr {$far_new / double($dbu)}]]
+    $inst setLocation $tx $ty
+    incr moved
+  }
+  puts "clock buffers: $moved moved to their sinks' median"
+}
+
 if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synthesis_default] eq ""} {
   rename clock_tree_synthesis clock_tree_synthesis_default
   proc clock_tree_synthesis {args} {
     clock_tree_synthesis_default {*}$args
     cluster_unclustered_trees pclk 1
+    relocate_clock_buffers clk 40
+    relocate_clock_buffers pclk 40
   }
 }
 
