@@ -145,7 +145,12 @@ proc mend_hold {margin max_rounds} {
 # A register that launches failing setup paths at SS and whose own inputs
 # keep spare_ps of setup is moved from its leaf buffer's output to that
 # buffer's input, one buffer earlier, and both clock nets are routed again.
-# A leaf behind a clock gate is left alone. Hold repair follows.
+# A leaf behind a clock gate is left alone. Hold repair follows. A
+# partition is no launch register: on the ninth pass's top the step moved
+# the fold's clock pin one buffer earlier, which took hold at FF on 346 of
+# the fold's outputs into top registers from -1.6 to -9.4 ps; the delay
+# cells that repair then put on those nets, in the channel south of the
+# fold strip, were routed up to 330 um round and setup fell to -920.2 ps.
 proc advance_launch_clocks {spare_ps max_registers} {
   set block [ord::get_db_block]
   set counts [dict create]
@@ -163,7 +168,7 @@ proc advance_launch_clocks {spare_ps max_registers} {
       break
     }
     set inst [$block findInst $name]
-    if {$inst == "NULL" || ![[$inst getMaster] isSequential]} {
+    if {$inst == "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
       continue
     }
     set clock_iterm NULL

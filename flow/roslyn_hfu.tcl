@@ -193,9 +193,20 @@ set route_repair_options {-slew_margin 40 -cap_margin 10}
 
 # PORT REGISTER CLOCK BALANCE
 # The ECO stage moves the clock of port registers that stand too far from
-# the mean on extracted wires (flow/port_skew.tcl): the clock, then the
-# inputs held constant in every mode.
-set port_skew_balance {clk {scan_en test_mode}}
+# the mean on extracted wires (flow/port_skew.tcl): the clock, the inputs
+# held constant in every mode, and the guard that the aim keeps below the
+# limit. On the ninth pass's top, with the default guard of 12 ps (aim
+# 33.5 ps), the balance put a BUFx12 in front of a clock gate whose 47 port
+# registers stood 37.8 to 40.7 ps early at SS, and BUFx4s in front of 47
+# early spread-port, drain and network output registers, all within 45.5 ps
+# limit. Behind its BUFx4, noc_out_flit[18] then captured the fold's output
+# 14.3 ps short of hold at FF, the worst of the fold's outputs after the
+# useful-skew step had also moved the fold's clock pin (flow/eco.tcl no
+# longer does), and the delay cells that repair put on those nets were
+# routed up to 330 um round. A guard of 4 ps leaves registers within
+# 41.5 ps of the mean where they are; on that routed top it put no buffer
+# in and swapped the same two leaves.
+set port_skew_balance {clk {scan_en test_mode} 4.0}
 
 # DETAILED ROUTE
 # The top routes when the partitions are done and nothing else runs, so its
