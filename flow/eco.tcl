@@ -230,7 +230,12 @@ if {!$resume} {
       lappend locked [$inst getName]
     }
   }
-  global_route -start_incremental
+  # The top's global route leaves five edges one track over capacity (at
+  # the fold strip's west end and in the vertical channel below it), and on
+  # the ninth pass the ECO's hold repair stopped on GRT-0232 (congestion too
+  # high) at its first delay cell; the incremental route allows the
+  # congestion, as its end already does, and the detailed router judges it.
+  global_route -start_incremental -allow_congestion
   set port_nets {}
   if {[info exists port_skew_balance]} {
     lappend port_nets {*}[balance_port_registers {*}$port_skew_balance]
