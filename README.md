@@ -8,12 +8,12 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change. The fifth pass (runs/fifth-pass.rst) rebuilt every level from the committed files into an empty build folder and ran sign-off on each. The sixth pass (runs/sixth-pass.rst) ran the ECO stage in full on the fold and signed the fold off from it. The seventh pass (runs/seventh-pass.rst) rebuilt the bank and the fold into an empty build folder, signed the bank off again, and took the fold through an ECO stage with useful skew at its failing launch registers and Vt swaps on the extracted wires. The eighth pass (runs/eighth-pass.rst) routed and signed off the top on those views, added Vt swaps at the launch flops and clock leaves and slower Vt for hold after the ECO route, signed the fold off, and rebuilt the top on it.
+The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change. The fifth pass (runs/fifth-pass.rst) rebuilt every level from the committed files into an empty build folder and ran sign-off on each. The sixth pass (runs/sixth-pass.rst) ran the ECO stage in full on the fold and signed the fold off from it. The seventh pass (runs/seventh-pass.rst) rebuilt the bank and the fold into an empty build folder, signed the bank off again, and took the fold through an ECO stage with useful skew at its failing launch registers and Vt swaps on the extracted wires. The eighth pass (runs/eighth-pass.rst) routed and signed off the top on those views, added Vt swaps at the launch flops and clock leaves and slower Vt for hold after the ECO route, signed the fold off, and rebuilt the top on it. The ninth pass (runs/ninth-pass.rst) mended the rebuilt top's clock tree and ECO stage and signed it off again.
 
 - The bank partition stands at SIGNOFF PASS, with all 27 checks passed (fifth pass, and again on the seventh pass's rebuild).
-- The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
-- The top, routed through its ECO stage on the seventh pass's partition views (eighth pass), ends SIGNOFF FAIL with 26 checks passed: setup +4.3 ps at SS and hold +0.9 ps at FF pass in both modes, and its failures were the two pending slack rows, which matched nothing and are removed; port skew stays open at 57.8 ps against 45.5 ps on the twelve flow-control registers of the spread ports, and the fold's level was open. Routing, DRC, LVS and IR drop (1.98%) pass. Its rebuild on the eighth pass's fold views was routed with 0 violations, but its ECO stage stopped in detailed routing on four leaf buffers that the port-register balance had emptied; the balance now removes such leaves, which has not yet run in the flow (runs/eighth-pass.rst).
-- Flat timing ran on the eighth pass's first top with the seventh pass's fold, and the fold's scan shift on its eighth-pass netlist; idle power ran on the fifth pass's final netlists only.
+- The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps, and again in the ninth pass on its final stage written anew. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
+- The top, rebuilt on the eighth pass's fold views (ninth pass, runs/ninth-pass.rst), ends SIGNOFF FAIL on one check: setup misses by 1.7 ps at SS on one of 9,552 endpoints (`spread_value[123]` into a spread port register, a port input that carries hold delay cells), which stands in signoff/pending. Hold, port skew, routing, LVS and IR drop pass; DRC and the levels check are in runs/ninth-pass.rst. The pass moves clock-tree branch buffers that stand far from their sinks to the sinks' median after the tree (the rebuilt top's tree went from -42.5 to +1.6 ps of FF hold after repair), keeps partitions out of the ECO stage's useful-skew step, and takes the eighth pass's port-register moves up the tree back out.
+- Flat timing, idle power (11.52%), the SLVT share and the scan flush ran on the ninth pass's top with the eighth pass's fold.
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
 
@@ -34,12 +34,12 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (seventh pass); fold: setup +2.0 ps, FF hold +2.5 ps (eighth pass); top on the seventh pass's fold: setup +4.3 ps, FF hold +0.9 ps (eighth pass) | signoff on each level, runs/seventh-pass.rst, runs/eighth-pass.rst |
-| setup and hold, flat across both levels | setup -31.6 ps at SS (the top's `core_reset` into the fold), hold -10.6 ps at FF in mode func (top registers behind the spread and noc ports), on the top of the eighth pass's first build with the seventh pass's fold | scripts/flat_timing.sh, runs/eighth-pass.rst |
-| SLVT at most 25% of cells | bank 3.4% (seventh pass), fold 12.5% (eighth pass), top 7.1% (fifth pass), final | scripts/vt_share.tcl, runs/fifth-pass.rst, runs/seventh-pass.rst, runs/eighth-pass.rst |
-| idle standard-cell power at most 15% of full load | 12.00% (4.11 of 34.28 mW at TT) | scripts/idle_power.sh on the sign-off netlists and parasitics, runs/fifth-pass.rst |
-| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 1.98% | signoff on each level, runs/fifth-pass.rst |
-| clock skew at port registers | bank 29.8 ps, fold 39.3 ps (eighth pass), top 57.8 ps at FF on the seventh pass's fold (limit 45.5 ps); at the partition boundaries up to 135.8 ps at SS and 88.1 ps at FF from each partition's mean (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/eighth-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (seventh pass); fold: setup +2.0 ps, FF hold +2.5 ps (eighth pass); top on the eighth pass's fold: setup -1.7 ps (one endpoint, pending), FF hold +5.2 ps (ninth pass) | signoff on each level, runs/seventh-pass.rst, runs/eighth-pass.rst, runs/ninth-pass.rst |
+| setup and hold, flat across both levels | setup +1.6 ps at SS; hold -1.8 ps at SS and -20.8 ps at FF in mode func (top registers behind the spread and noc ports, with port references from the mean over the whole unit); mode shift passes; on the ninth pass's top with the eighth pass's fold | scripts/flat_timing.sh, runs/ninth-pass.rst |
+| SLVT at most 25% of cells | bank 3.4% (seventh pass), fold 12.5% (eighth pass), top 7.6% (ninth pass), final | scripts/vt_share.tcl, runs/seventh-pass.rst, runs/eighth-pass.rst, runs/ninth-pass.rst |
+| idle standard-cell power at most 15% of full load | 11.52% (3.93 of 34.12 mW at TT), ninth pass | scripts/idle_power.sh (partitions from their sign-off netlists and TT parasitics, the top from its final stage's netlist and SPEF), runs/ninth-pass.rst |
+| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 1.98% (ninth pass) | signoff on each level, runs/fifth-pass.rst, runs/ninth-pass.rst |
+| clock skew at port registers | bank 29.8 ps, fold 39.3 ps (eighth pass), top within the limit at sign-off (ninth pass; limit 45.5 ps); at the partition boundaries up to 127.4 ps at SS and 81.5 ps at FF from each partition's mean (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/eighth-pass.rst, runs/ninth-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 97.9% branches | signoff coverage, top bench |
