@@ -49,14 +49,13 @@ The first ECO stage on the rebuilt top's routed database read:
 top, first ECO stage           SS setup (ps)   SS hold (ps)    FF hold (ps)
 =============================  ==============  ==============  ==============
 ECO: read before the SDC       -13.3           +18.7           -1.6
-port registers balanced,
-launch registers advanced      -6.0            -9.6            -14.3
+balanced and advanced          -6.0            -9.6            -14.3
 repaired, before routing       +15.1           +26.6           +4.8
 ECO routed, extracted          -920.2          +17.6           -0.4
 after the Vt swaps             -748.0          +27.0           +2.8
 =============================  ==============  ==============  ==============
 
-Two changes had come together. The port-register balance, with its guard of 12 ps (aim 33.5 ps), put a BUFx12 in front of the clock gate ``_23942_`` (47 port registers 37.8 to 40.7 ps early at SS) and BUFx4s in front of 47 early spread-port, drain and network output registers, all within the 45.5 ps limit; and the useful-skew step moved ``u_fold``, the fold partition, one buffer earlier, from ``clknet_leaf_4_clk`` to ``clknet_1_1_0_clk``. The fold's outputs then reached the top's registers too early: 346 endpoints missed hold at FF, ``noc_out_flit[18]`` by 14.3 ps behind its new BUFx4. Hold repair put HB4 delay cells on those nets, in the channel south of the fold strip, and the ECO route took them far round: against the route stage, ``read_request_coord[10]`` grew from 96.5 to 323.5 um and the new net behind ``hold6504`` (a 45 um connection) was 330.5 um long, with 62.8 fF and 1,484.7 ps of slew at the delay cell's output. The worst path, ``u_fold/read_request_coord[10]`` into ``u_read_mapper.skid_first_bank[2]``, missed setup by 748.0 ps after the Vt swaps; the final stage was written from it and not signed off.
+Two changes had come together. The port-register balance, with its guard of 12 ps (aim 33.5 ps), put a BUFx12 in front of the clock gate ``_23942_`` (47 port registers 37.8 to 40.7 ps early at SS) and BUFx4s in front of 47 early spread-port, drain and network output registers, all within the 45.5 ps limit; and the useful-skew step moved ``u_fold``, the fold partition, one buffer earlier, from ``clknet_leaf_4_clk`` to ``clknet_1_1_0_clk``. The fold's outputs then reached the top's registers too early: 349 endpoints missed hold at FF, ``noc_out_flit[18]`` by 14.3 ps behind its new BUFx4 (with the fold's move alone, in a session of its own with the guard below, 346 endpoints and -9.4 ps). Hold repair put HB4 delay cells on those nets, in the channel south of the fold strip, and the ECO route took them far round: against the route stage, ``read_request_coord[10]`` grew from 96.5 to 323.5 um and the new net behind ``hold6504`` (a 45 um connection) was 330.5 um long, with 62.8 fF and 1,484.7 ps of slew at the delay cell's output. The worst path, ``u_fold/read_request_coord[10]`` into ``u_read_mapper.skid_first_bank[2]``, missed setup by 748.0 ps after the Vt swaps; the final stage was written from it and not signed off.
 
 - The useful-skew step no longer takes a partition for a launch register (``flow/eco.tcl``).
 - The top's balance keeps a guard of 4 ps (aim 41.5 ps; ``port_skew_balance`` in ``flow/roslyn_hfu.tcl``). On the same routed database it put no clock buffer in and swapped the same two leaves to BUFx12f in SLVT; ``u_network.credit_count[0][9]``, three levels behind the clock gate ``_23892_`` on a branch of three registers, stayed 49.0 ps after the mean.
@@ -98,8 +97,11 @@ Sign-off and the project's checks
             fail setup/func/SS: -0.001699 ns (at least 0), spread_value[123] to g_spread[3].u_port.skid_value[27]$_DFF_P_/D; 1 of 9552 endpoints miss, by 0.001699 ns in all
     FAIL  clocks       16 of 17 items passed
             fail pending/port_skew/*: nothing fails under the pending row roslyn_hfu:clocks:port_skew/*: remove the row
+    PASS  drc          3 of 3 items passed, 1923 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF FAIL roslyn_hfu (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
-Hold +27.5 ps at SS and +5.2 ps at FF in both modes, setup +78.3 ps in mode shift; port skew now passes (the row was removed); IR drop 1.98% on VDD and 1.83% on VSS; routing, LVS, equivalence, crossings, gate simulation, bench, coverage and mutants pass. The one setup miss stands in signoff/pending: its input carries three HB4 delay cells, and its capture register is clocked at 574.2 ps at SS, 51.8 ps before the reference register of the spread ports' budgets (``bank_spread_value[59]``, 626.0 ps).
+Hold +27.5 ps at SS and +5.2 ps at FF in both modes, setup +78.3 ps in mode shift; port skew now passes (the row was removed); IR drop 1.98% on VDD and 1.83% on VSS; DRC (32 minutes), the levels check on the bank's and the fold's runs, routing, LVS, equivalence, crossings, gate simulation, bench, coverage and mutants pass. 20,186 cells, 2,985.5 um2, 147.7 mW. The one setup miss stands in signoff/pending: its input carries three HB4 delay cells, and its capture register is clocked at 574.2 ps at SS, 51.8 ps before the reference register of the spread ports' budgets (``bank_spread_value[59]``, 626.0 ps).
 
 - ``scripts/flat_timing.sh`` on the top's and the fold's final netlists and SPEF and the bank's sign-off ones failed: setup +1.6 ps at SS in mode func (-31.6 ps on the eighth pass's first top), hold -1.8 ps at SS and -20.8 ps at FF in mode func (192 endpoints: ``noc_out_credit_valid`` into ``u_network.credit_tag[0]`` and ``spread_value`` inputs into the spread ports' ``main_value`` and ``skid_value``, whose references count from the mean over the whole unit); mode shift passed (setup +78.3 ps, hold +19.0 ps at SS and +2.5 ps at FF). Top registers at the partition boundaries stand up to 127.4 ps at SS (``u_fold`` outputs, ``u_bank0`` inputs) and 81.5 ps at FF from the copy's mean, against 20 ps.
 - ``scripts/idle_power.sh`` passed: 11.52% (3.93 of 34.12 mW of standard cells at TT), against 15%. The partitions' netlists and TT parasitics came from their sign-off runs; the top's from its final stage (the stale sign-off folder of the eighth pass's top was moved aside first, and the new sign-off run started after the script had chosen its inputs).

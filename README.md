@@ -12,7 +12,7 @@ The design is not signed off. Every level reached GDS and a full sign-off run in
 
 - The bank partition stands at SIGNOFF PASS, with all 27 checks passed (fifth pass, and again on the seventh pass's rebuild).
 - The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps, and again in the ninth pass on its final stage written anew. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
-- The top, rebuilt on the eighth pass's fold views (ninth pass, runs/ninth-pass.rst), ends SIGNOFF FAIL on one check: setup misses by 1.7 ps at SS on one of 9,552 endpoints (`spread_value[123]` into a spread port register, a port input that carries hold delay cells), which stands in signoff/pending. Hold, port skew, routing, LVS and IR drop pass; DRC and the levels check are in runs/ninth-pass.rst. The pass moves clock-tree branch buffers that stand far from their sinks to the sinks' median after the tree (the rebuilt top's tree went from -42.5 to +1.6 ps of FF hold after repair), keeps partitions out of the ECO stage's useful-skew step, and takes the eighth pass's port-register moves up the tree back out.
+- The top, rebuilt on the eighth pass's fold views (ninth pass, runs/ninth-pass.rst), ends SIGNOFF FAIL on one check: setup misses by 1.7 ps at SS on one of 9,552 endpoints (`spread_value[123]` into a spread port register, a port input that carries hold delay cells), which stands in signoff/pending. Hold, port skew, routing, DRC, LVS, IR drop (1.98%) and the levels check on both partitions pass. The pass moves clock-tree branch buffers that stand far from their sinks to the sinks' median after the tree (the rebuilt top's tree went from -42.5 to +1.6 ps of FF hold after repair), keeps partitions out of the ECO stage's useful-skew step, and takes the eighth pass's port-register moves up the tree back out.
 - Flat timing, idle power (11.52%), the SLVT share and the scan flush ran on the ninth pass's top with the eighth pass's fold.
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
