@@ -216,6 +216,63 @@ proc advance_launch_clocks {spare_ps max_registers} {
   return [list [llength $moved] $nets]
 }
 
+# HOLD CELLS ON NEAR-CRITICAL SETUP PATHS
+# Delay cells that hold repair put in before the clocks and wires settled
+# can keep far more hold than the margin. A delay cell on a setup path at SS
+# that keeps less than setup_margin goes down one size at a time (HB4 to
+# HB1) as long as every hold path through it keeps hold_margin at SS and FF.
+# On the ninth pass's routed top, 72 such steps took setup at SS from -13.3
+# to -6.0 ps with hold unchanged.
+proc hold_slack_through {pin} {
+  set worst 1e6
+  foreach scene {SS FF} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -through $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+proc trim_hold_cells {setup_margin hold_margin} {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst != "NULL" && [get_full_name $inst] ne ""} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[regexp {^HB[2-4]xp67_} [[$db_inst getMaster] getName]]} {
+          dict set cells [$db_inst getName] [list $inst $db_inst]
+        }
+      }
+    }
+  }
+
+  # Timing queries below renew the search, so the paths above are read first.
+  set steps 0
+  dict for {name cell} $cells {
+    lassign $cell inst db_inst
+    set original [[$db_inst getMaster] getName]
+    regexp {^HB([2-4])xp67_ASAP7_75t_(\w+)$} $original -> size vt
+    while {$size > 1} {
+      set previous [$db_inst getMaster]
+      $db_inst swapMaster [[ord::get_db] findMaster HB[expr {$size - 1}]xp67_ASAP7_75t_$vt]
+      if {[hold_slack_through [get_pins -of_objects $inst -filter "direction==output"]] < $hold_margin} {
+        $db_inst swapMaster $previous
+        break
+      }
+      incr size -1
+      incr steps
+    }
+    if {[[$db_inst getMaster] getName] ne $original} {
+      puts "hold cells: $name from $original to [[$db_inst getMaster] getName]"
+    }
+  }
+  puts "hold cells: $steps size steps down on setup paths"
+  return $steps
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Every cell as routed stays where it is, so that only new and resized cells
 # are legalised and only the nets they touch are routed again. Setup repair
@@ -242,6 +299,7 @@ if {!$resume} {
   }
   lassign [advance_launch_clocks 60 16] advanced clock_nets
   write_summary advanced
+  set trimmed [trim_hold_cells 20 15]
   repair_design
   # Buffering and cloning need each net's global route, which a routed
   # database no longer holds: on the fold, setup repair with them stopped on
@@ -254,6 +312,11 @@ if {!$resume} {
   # that got hold delay missed setup there by 4.8 ps at sign-off.
   repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
   mend_hold 10 20
+  # Hold repair's own delay cells can overshoot. On the ninth pass's top it
+  # put an HB4 on spread_value[123]; after the route and the Vt swaps the
+  # input's skid register missed setup by 1.7 ps at sign-off and kept
+  # 74.1 ps of hold at FF.
+  incr trimmed [trim_hold_cells 20 15]
   write_summary repaired
 
   set touched {}
@@ -294,6 +357,7 @@ if {!$resume} {
   puts "ECO: $added new or resized cells, [dict size $touched] nets routed again"
   set report [open $stage_dir/timing.txt a]
   puts $report "$level eco: $advanced launch registers clocked one buffer earlier"
+  puts $report "$level eco: $trimmed delay cell size steps down on setup paths"
   puts $report "$level eco: $added cells added or resized, [dict size $touched] nets routed again"
   close $report
   write_db $stage_dir/repaired.odb

@@ -7,10 +7,6 @@ if {[info exists ::env(ROUTED_STAGE)]} {
   set routed_stage $::env(ROUTED_STAGE)
 }
 read_db $level_dir/$routed_stage/$routed_stage.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
-release_scan_enable
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break the
@@ -35,5 +31,15 @@ write_spef $stage_dir/final.spef
 foreach corner $analysis_corners {
   read_spef -corner $corner $stage_dir/final.spef
 }
+
+# CONSTRAINTS
+# Read after the extracted wires, because the SDC picks each port's reference
+# register from the clock arrivals that it sees. Read before them, the
+# ninth pass's top summary put a spread input at -51.4 ps where sign-off
+# read -1.7 ps.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc [file normalize $flow_dir/../constraints/$level.sdc]
+release_scan_enable
 write_summary final
 report_design_area
