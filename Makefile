@@ -227,7 +227,13 @@ place: bank-place fold-place top-place
 abstract: bank-abstract fold-abstract
 cts: bank-cts fold-cts top-cts
 route: bank-route fold-route top-route
-final: bank-final fold-final top-final
+# The top reads a partition's final views only when they exist as make
+# starts, so a make from an empty build folder would build the top on the
+# partitions' placed abstracts. The partitions therefore finish in a make of
+# their own first.
+final:
+	$(MAKE) bank-final fold-final
+	$(MAKE) top-final
 check: bank-check fold-check top-check
 
 # HAND-OFF VIEWS
