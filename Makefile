@@ -65,7 +65,7 @@ view_stage = $(if $(wildcard $(BUILD)/$(1)/final/done),final,abstract)
 # inputs.sha is rewritten only then, and it includes the previous stage's.
 FLOW_COMMON = flow/common.tcl flow/$(1).tcl $($(1)_FLOW_EXTRA)
 hfu_fold_FLOW_EXTRA := flow/clock_clusters.tcl
-roslyn_hfu_FLOW_EXTRA := flow/clock_clusters.tcl
+roslyn_hfu_FLOW_EXTRA := flow/clock_clusters.tcl flow/delay_chains.tcl
 
 define run_openroad
 cd $(BUILD)/$(1)/$(2) && LEVEL=$(1) STAGE_DIR=$$$$PWD BUILD_DIR=$(abspath $(BUILD)) ROUTED_STAGE=$(call routed_stage,$(1)) \

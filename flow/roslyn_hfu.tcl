@@ -82,14 +82,18 @@ source $flow_dir/clock_clusters.tcl
 # FF (estimated wires, before repair), which missed hold on the noc inputs
 # and the port skew limit. After the tree, each buffer that drives two sinks
 # or more, and stands more than 40 um from its farthest sink, moves to the
-# median of its sinks' pins where that brings the farthest sink 40 um
-# closer and the point lies outside the partitions, deepest buffers first;
-# its single input wire then carries the distance. On the same tree, six
-# clk and six pclk buffers moved; the fold_flit registers came to 42.6 ps at
-# SS and 34.3 ps at FF, and the spread of every clk register from -59.2 to
-# +95.4 ps at SS to -60.0 to +74.5 ps, from -35.4 to +88.0 ps at FF to
-# -35.6 to +40.8 ps, with the mean unchanged. A single-sink buffer stays:
-# moving it only moves its wire.
+# point nearest all of its sinks' pins (the least largest Manhattan
+# distance), or 1 um past the nearest edge of the partition that covers that
+# point, where that brings the farthest sink 40 um closer, deepest buffers
+# first; its single input wire then carries the distance. On the same tree, six clk and six pclk buffers
+# moved to the median of their sinks; the fold_flit registers came to
+# 42.6 ps at SS and 34.3 ps at FF, and the spread of every clk register from
+# -59.2 to +95.4 ps at SS to -60.0 to +74.5 ps, from -35.4 to +88.0 ps at FF
+# to -35.6 to +40.8 ps, with the mean unchanged. The median fails where few
+# sinks lie far apart: on the tenth pass's tree it put wire3177 on two of
+# its three leaves at the east edge, 103 um from the third, whose network
+# credit registers then stood 155 ps after the mean at FF after repair.
+# A single-sink buffer stays: moving it only moves its wire.
 proc clock_buffer_sinks {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -101,17 +105,34 @@ proc clock_buffer_sinks {net} {
   return $points
 }
 
-proc inside_block {x y} {
+# The partition that covers a point, or NULL.
+proc block_at {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
+      return $inst
     }
   }
-  return 0
+  return NULL
+}
+
+# A point inside a partition goes 1 um past that partition's nearest edge,
+# into the channel or margin there.
+proc outside_blocks {x y} {
+  set inst [block_at $x $y]
+  if {$inst == "NULL"} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  set step [[ord::get_db_block] getDbUnitsPerMicron]
+  set moves [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+                  [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
+                  [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+                  [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
+  return [lindex [lsort -stride 2 -index 0 -integer $moves] 1]
 }
 
 proc relocate_clock_buffers {clock reach_um} {
@@ -149,11 +170,13 @@ proc relocate_clock_buffers {clock reach_um} {
     set out [[$inst findITerm Y] getNet]
     set points [clock_buffer_sinks $out]
     if {[llength $points] < 2} continue
-    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
-    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
-    set mid [expr {[llength $points] / 2}]
-    set tx [lindex $xs $mid]
-    set ty [lindex $ys $mid]
+    set us [lsort -integer [lmap p $points {expr {[lindex $p 0] + [lindex $p 1]}}]]
+    set vs [lsort -integer [lmap p $points {expr {[lindex $p 0] - [lindex $p 1]}}]]
+    set u [expr {([lindex $us 0] + [lindex $us end]) / 2}]
+    set v [expr {([lindex $vs 0] + [lindex $vs end]) / 2}]
+    set tx [expr {($u + $v) / 2}]
+    set ty [expr {($u - $v) / 2}]
+    lassign [outside_blocks $tx $ty] tx ty
     lassign [$inst getLocation] x y
     set far 0
     foreach p $points {
@@ -163,15 +186,55 @@ proc relocate_clock_buffers {clock reach_um} {
     foreach p $points {
       set far_new [expr {max($far_new, abs([lindex $p 0] - $tx) + abs([lindex $p 1] - $ty))}]
     }
-    if {$far <= $reach || $far_new >= $far - $reach || [inside_block $tx $ty]} continue
+    if {$far <= $reach || $far_new >= $far - $reach || [block_at $tx $ty] != "NULL"} continue
     puts [format "clock buffers: %s (%d sinks) from %.1f %.1f to %.1f %.1f, farthest sink %.1f -> %.1f um" [$inst getName] [llength $points] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] \
       [expr {$far / double($dbu)}] [expr {$far_new / double($dbu)}]]
     $inst setLocation $tx $ty
     incr moved
   }
-  puts "clock buffers: $moved moved to their sinks' median"
+  puts "clock buffers: $moved moved nearer their sinks"
 }
+
+# A sink that stands 40 um nearer to its buffer's driver than to the buffer
+# itself is fed from the driver's net. On the tenth pass's tree the
+# builder's repair buffer wire3177, moved east towards two of its leaves,
+# still fed the leaf of the network credit registers 3 um from its own
+# driver, and those registers stood 80 ps after the mean at FF.
+proc bypass_far_buffers {clock reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net == "NULL" || $output_net == "NULL" || [$input_net getSigType] != "CLOCK" || [$input_net getFirstOutput] == "NULL"} continue
+    set driver [[$input_net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$inst getLocation] bx by
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] -> x y
+      if {abs($x - $bx) + abs($y - $by) - abs($x - $dx) - abs($y - $dy) > $reach} {
+        $iterm disconnect
+        $iterm connect $input_net
+        puts "clock buffers: [[$iterm getInst] getName] fed from [$input_net getName], past [$inst getName]"
+        incr moved
+      }
+    }
+  }
+  puts "clock buffers: $moved sinks fed from their buffer's driver"
+}
+
+# DELAY CHAIN TRIM
+# On the tenth pass's tree the builder put 16 delay buffers ahead of the
+# ungated register tree, whose leaves then stood about 55 ps after the mean
+# of all clk registers at FF, and the network registers of the north margin
+# up to 109 ps; after repair, hold on the noc inputs missed by 28.7 ps at FF.
+# The chains are trimmed as in the fold partition, after the buffers move.
+source $flow_dir/delay_chains.tcl
 
 if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synthesis_default] eq ""} {
   rename clock_tree_synthesis clock_tree_synthesis_default
@@ -180,6 +243,8 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
     cluster_unclustered_trees pclk 1
     relocate_clock_buffers clk 40
     relocate_clock_buffers pclk 40
+    bypass_far_buffers clk 40
+    trim_delay_chains
   }
 }
 
