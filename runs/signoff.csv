@@ -29,18 +29,18 @@ hfu_fold,bench_read_latency_max,7
 hfu_fold,bench_read_latency_min,7
 hfu_fold,bench_same_address_rate_x100,100
 hfu_fold,bench_spread_rate_x100,400
-hfu_fold,cell_area_um2,6378.75
+hfu_fold,cell_area_um2,6378.08
 hfu_fold,core_area_um2,11796.5
 hfu_fold,die_area_um2,12460.9
 hfu_fold,excepted_endpoints,0
 hfu_fold,exceptions,1
 hfu_fold,hold_slack_ns,0.002474
 hfu_fold,period_ns,0.909
-hfu_fold,power_mw,19.8181
+hfu_fold,power_mw,19.8173
 hfu_fold,setup_slack_ns,0.002021
 hfu_fold,synth_cells,37470
 hfu_fold,timed_endpoints,27616
-hfu_fold,wire_length_um,264974
+hfu_fold,wire_length_um,264955
 roslyn_hfu,bench_busy_end_ns,2116
 roslyn_hfu,bench_busy_start_ns,287
 roslyn_hfu,bench_fold_cycles,970
@@ -50,17 +50,17 @@ roslyn_hfu,bench_read_latency_max,7
 roslyn_hfu,bench_read_latency_min,7
 roslyn_hfu,bench_same_address_rate_x100,100
 roslyn_hfu,bench_spread_rate_x100,400
-roslyn_hfu,cell_area_um2,2985.53
+roslyn_hfu,cell_area_um2,2989.06
 roslyn_hfu,core_area_um2,59127.1
 roslyn_hfu,die_area_um2,60197.4
 roslyn_hfu,excepted_endpoints,3252
 roslyn_hfu,exceptions,11
-roslyn_hfu,hold_slack_ns,0.005216
+roslyn_hfu,hold_slack_ns,0.004716
 roslyn_hfu,max_delays_ns,0.9
 roslyn_hfu,period_ns,0.909
-roslyn_hfu,power_mw,147.725
+roslyn_hfu,power_mw,147.942
 roslyn_hfu,read_latency_difference,0
-roslyn_hfu,setup_slack_ns,-0.001699
+roslyn_hfu,setup_slack_ns,0.008528
 roslyn_hfu,synth_cells,15138
 roslyn_hfu,timed_endpoints,19986
-roslyn_hfu,wire_length_um,236579
+roslyn_hfu,wire_length_um,238335

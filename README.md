@@ -13,7 +13,8 @@ The design is not signed off. Every level reached GDS and a full sign-off run in
 - The bank partition stands at SIGNOFF PASS, with all 27 checks passed (fifth pass, and again on the seventh pass's rebuild).
 - The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps, and again in the ninth pass on its final stage written anew. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
 - The top, rebuilt on the eighth pass's fold views (ninth pass, runs/ninth-pass.rst), ends SIGNOFF FAIL on one check: setup misses by 1.7 ps at SS on one of 9,552 endpoints (`spread_value[123]` into a spread port register, a port input that carries hold delay cells), which stands in signoff/pending. Hold, port skew, routing, DRC, LVS, IR drop (1.98%) and the levels check on both partitions pass. The pass moves clock-tree branch buffers that stand far from their sinks to the sinks' median after the tree (the rebuilt top's tree went from -42.5 to +1.6 ps of FF hold after repair), keeps partitions out of the ECO stage's useful-skew step, and takes the eighth pass's port-register moves up the tree back out.
-- Flat timing, idle power (11.52%), the SLVT share and the scan flush ran on the ninth pass's top with the eighth pass's fold.
+- The tenth pass (runs/tenth-pass.rst) ran the fold's ECO stage again and rebuilt the top on its views, so that every level comes from one build. The bank and the fold sign off (SIGNOFF PASS, 27 checks each). The top's setup miss is gone (setup +8.5 ps at SS, hold +4.7 ps at FF), but it ends SIGNOFF FAIL on port skew: 48.4 ps at FF and 46.7 ps at TT against 45.5 ps, 12 of 940 port registers. The ECO stage now steps oversized delay cells down on near-critical setup paths, the final stage reads its SDC after the wires, and the top's tree steps were mended for the new tree.
+- Flat timing, idle power (12.06%), the SLVT share and the scan flush ran on the tenth pass's build.
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
 
@@ -57,7 +58,7 @@ The test command is `make ci` (the CI script `.ci/run` calls it). It runs `signo
 | `make place` | synthesis, scan, floorplan, power grid and placement of every level, partitions first |
 | `make bank-place`, `fold-place`, `top-place` | one level; every stage reruns only when the content of its inputs changes |
 | `make check` | floorplan and scan checks on every placed level |
-| `make route`, `make final` | clock tree, routing, fill, GDS and the final views of every level; a route stage stopped in detailed routing restarts from its saved global route |
+| `make route`, `make final` | clock tree, routing, fill, GDS and the final views of every level; `make final` finishes the partitions before the top, and a route stage stopped in detailed routing restarts from its saved global route |
 | `make bank-eco`, `fold-eco`, `top-eco` | on a level's routed database, with its extracted wires read before the SDC: at the top the port registers' clocks are moved (flow/port_skew.tcl), failing launch registers are clocked one buffer earlier, slew, setup and hold are repaired and the touched nets routed again (flow/eco.tcl), then failing paths get Vt swaps on the new extracted wires, their launch flops and clock leaves too, and paths short of hold get cells one threshold slower (flow/vt_swaps.tcl puts both into the routed database); the fold and the top take their final stage from it, and a stage stopped in detailed routing on DRT-1231 runs again from its repaired database |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and resolved SDCs of every level, and the unit's flattened netlist, in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` on each level (partitions first) and the project's own checks; it takes hours and runs outside CI |
