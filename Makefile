@@ -64,7 +64,7 @@ view_stage = $(if $(wildcard $(BUILD)/$(1)/final/done),final,abstract)
 # Each stage reruns when the content of its inputs changes: the stamp
 # inputs.sha is rewritten only then, and it includes the previous stage's.
 FLOW_COMMON = flow/common.tcl flow/$(1).tcl $($(1)_FLOW_EXTRA)
-hfu_fold_FLOW_EXTRA := flow/clock_clusters.tcl
+hfu_fold_FLOW_EXTRA := flow/clock_clusters.tcl flow/delay_chains.tcl
 roslyn_hfu_FLOW_EXTRA := flow/clock_clusters.tcl flow/delay_chains.tcl
 
 define run_openroad
@@ -155,7 +155,7 @@ $(BUILD)/$(1)/route/done: $(BUILD)/$(1)/route/inputs.sha
 # before the SDC so that its port references are chosen on them, then a
 # route of the nets that the repair touched (flow/eco.tcl).
 $(BUILD)/$(1)/eco/inputs.sha: FORCE $(BUILD)/$(1)/route/done
-	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl flow/port_skew.tcl flow/vt_swaps.tcl \
+	@flow/hash.sh $$@ $(FLOW_COMMON) flow/open.tcl flow/timing.tcl flow/eco.tcl flow/port_skew.tcl flow/vt_swaps.tcl $(wildcard flow/$(1)_eco.tcl) \
 	  constraints/$(1).sdc $(BUILD)/$(1)/route/inputs.sha
 
 # A stage that stops on DRT-1231 runs again and restarts from its repaired

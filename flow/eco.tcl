@@ -2,6 +2,12 @@ set analysis_corners {SS FF}
 source [file dirname [info script]]/open.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/port_skew.tcl
+# A level's own ECO settings and steps, where it has them, in
+# flow/LEVEL_eco.tcl: only this stage reads them, so a change there runs
+# this stage again and not the level's earlier stages.
+if {[file exists $flow_dir/${level}_eco.tcl]} {
+  source $flow_dir/${level}_eco.tcl
+}
 
 # RESUME
 # The stage writes repaired.odb after repair, before its route, with the

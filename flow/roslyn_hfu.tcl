@@ -197,19 +197,43 @@ proc relocate_clock_buffers {clock reach_um} {
 }
 
 # A sink that stands 40 um nearer to its buffer's driver than to the buffer
-# itself is fed from the driver's net. On the tenth pass's tree the
-# builder's repair buffer wire3177, moved east towards two of its leaves,
-# still fed the leaf of the network credit registers 3 um from its own
-# driver, and those registers stood 80 ps after the mean at FF.
-proc bypass_far_buffers {clock reach_um} {
+# itself is fed from the driver's net, on the trees of the clocks named. On
+# the tenth pass's tree the builder's repair buffer wire3177, moved east
+# towards two of its leaves, still fed the leaf of the network credit
+# registers 4 um from its own driver and 64 um from itself, and those
+# registers stood 80 ps after the mean at FF.
+proc clock_tree_nets {clocks} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets [lmap clock $clocks {[$block findBTerm $clock] getNet}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set out [[$iterm getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {$out != "NULL" && [$out getNet] != "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc bypass_far_buffers {clocks reach_um} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set tree [clock_tree_nets $clocks]
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
-    if {$input_net == "NULL" || $output_net == "NULL" || [$input_net getSigType] != "CLOCK" || [$input_net getFirstOutput] == "NULL"} continue
+    if {$input_net == "NULL" || $output_net == "NULL" || ![dict exists $tree $input_net] || [$input_net getFirstOutput] == "NULL"} continue
     set driver [[$input_net getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [$inst getLocation] bx by
@@ -243,7 +267,7 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
     cluster_unclustered_trees pclk 1
     relocate_clock_buffers clk 40
     relocate_clock_buffers pclk 40
-    bypass_far_buffers clk 40
+    bypass_far_buffers {clk pclk} 40
     trim_delay_chains
   }
 }
@@ -255,23 +279,6 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
 # repair at global route had passed with its 20% margin. Repair there keeps
 # a 40% margin.
 set route_repair_options {-slew_margin 40 -cap_margin 10}
-
-# PORT REGISTER CLOCK BALANCE
-# The ECO stage moves the clock of port registers that stand too far from
-# the mean on extracted wires (flow/port_skew.tcl): the clock, the inputs
-# held constant in every mode, and the guard that the aim keeps below the
-# limit. On the ninth pass's top, with the default guard of 12 ps (aim
-# 33.5 ps), the balance put a BUFx12 in front of a clock gate whose 47 port
-# registers stood 37.8 to 40.7 ps early at SS, and BUFx4s in front of 47
-# early spread-port, drain and network output registers, all within 45.5 ps
-# limit. Behind its BUFx4, noc_out_flit[18] then captured the fold's output
-# 14.3 ps short of hold at FF, the worst of the fold's outputs after the
-# useful-skew step had also moved the fold's clock pin (flow/eco.tcl no
-# longer does), and the delay cells that repair put on those nets were
-# routed up to 330 um round. A guard of 4 ps leaves registers within
-# 41.5 ps of the mean where they are; on that routed top it put no buffer
-# in and swapped the same two leaves.
-set port_skew_balance {clk {scan_en test_mode} 4.0}
 
 # DETAILED ROUTE
 # The top routes when the partitions are done and nothing else runs, so its

@@ -59,7 +59,7 @@ The test command is `make ci` (the CI script `.ci/run` calls it). It runs `signo
 | `make bank-place`, `fold-place`, `top-place` | one level; every stage reruns only when the content of its inputs changes |
 | `make check` | floorplan and scan checks on every placed level |
 | `make route`, `make final` | clock tree, routing, fill, GDS and the final views of every level; `make final` finishes the partitions before the top, and a route stage stopped in detailed routing restarts from its saved global route |
-| `make bank-eco`, `fold-eco`, `top-eco` | on a level's routed database, with its extracted wires read before the SDC: at the top the port registers' clocks are moved (flow/port_skew.tcl), failing launch registers are clocked one buffer earlier, slew, setup and hold are repaired and the touched nets routed again (flow/eco.tcl), then failing paths get Vt swaps on the new extracted wires, their launch flops and clock leaves too, and paths short of hold get cells one threshold slower (flow/vt_swaps.tcl puts both into the routed database); the fold and the top take their final stage from it, and a stage stopped in detailed routing on DRT-1231 runs again from its repaired database |
+| `make bank-eco`, `fold-eco`, `top-eco` | on a level's routed database, with its extracted wires read before the SDC: at the top the port registers' clocks are moved (flow/port_skew.tcl, with the top's own steps and settings in flow/roslyn_hfu_eco.tcl, which only this stage reads), failing launch registers are clocked one buffer earlier, slew, setup and hold are repaired and the touched nets routed again (flow/eco.tcl), then failing paths get Vt swaps on the new extracted wires, their launch flops and clock leaves too, and paths short of hold get cells one threshold slower (flow/vt_swaps.tcl puts both into the routed database); the fold and the top take their final stage from it, and a stage stopped in detailed routing on DRT-1231 runs again from its repaired database |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and resolved SDCs of every level, and the unit's flattened netlist, in build/handoff |
 | `make signoff` | every level to GDS, `signoff run` on each level (partitions first) and the project's own checks; it takes hours and runs outside CI |
 | `make flat-timing` | flat timing across the levels in sta, in func and shift modes, on every level's final netlist and SPEF (scripts/flat_timing.sh, which also takes `--sdc FILE`) |
