@@ -20,24 +20,36 @@ set port_skew_balance {clk {scan_en test_mode} 4.0}
 
 # LATE PORT REGISTERS
 # On the tenth pass's top the balance swapped the two west-margin leaves of
-# the spread ports' flow-control registers to a BUFx12f in SLVT, and after
-# the ECO's route 12 of the 940 port registers still stood up to 48.4 ps
-# after the mean at FF and 46.7 ps at TT, against 45.5 ps
-# (g_spread[1].u_port.main_valid). After the balance, the tree above the
-# leaf of each port register still late beyond the aim steps to SLVT, one
-# buffer at a time from the leaf up to the third buffer above it. A swap
-# keeps each cell's footprint and its wires, so the offsets measured after
-# it, on the same extracted wires, are what the route keeps up to the
-# rerouting of the swapped cells' nets. A swap is kept where it brings the
-# leaf's latest port register at least 0.5 ps nearer the mean and leaves
-# no port register earlier than the aim, or earlier than the earliest
-# before it; it then moves every register below that buffer, so the
-# buffers nearest the leaf are tried first.
+# the spread ports' flow-control registers (clkbuf_leaf_0 and _52, BUFx8 in
+# LVT) to a BUFx12f in SLVT, and after the ECO's route those 12 of the 940
+# port registers still stood up to 48.4 ps after the mean at FF and 46.7 ps
+# at TT, against 45.5 ps (g_spread[1].u_port.main_valid). Read on the
+# eleventh pass's routed and ECO databases (the same figures), the swap
+# took the leaf's own delay from 35.4 to 22.0 ps at SS and from 20.5 to
+# 13.8 ps at FF, but its larger input and the leaves' new places, routed
+# again, put 6.7 ps at SS and 7.7 ps at FF on the long net above them
+# (net3175, 25.2 to 27.1 fF of wire to four leaves from x 8 to 80 um), so
+# the registers gained 6.7 ps at SS and lost 1.0 ps at FF.
+# Here those leaf swaps are taken back, and the tree above each port
+# register still late beyond the aim steps to SLVT of the same size, one
+# buffer at a time from the leaf up to the fourth buffer: the same inputs
+# and footprint, so the wires stay as routed and the offsets measured after
+# a swap, on the same extracted wires, are those of the routed database. A
+# swap is kept where it brings the leaf's latest port register at least
+# 0.5 ps nearer the mean and leaves no port register earlier than the aim,
+# or earlier than the earliest before it; it moves every register below
+# that buffer, so the buffers nearest the leaf are tried first. A kept swap
+# is entered as the cell's master as routed, so that the stage neither
+# moves the cell nor routes its nets again.
 proc slvt_master {master} {
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
     return NULL
   }
-  return [[ord::get_db] findMaster $name]
+  set new [[ord::get_db] findMaster $name]
+  if {$new == "NULL" || [$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $new
 }
 
 proc clock_driver {iterm} {
@@ -56,6 +68,26 @@ proc offset_range {offsets members} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# The balance's leaf swaps (flow/port_skew.tcl) go back to the masters as
+# routed.
+proc take_back_leaf_swaps {} {
+  global port_leaf_master
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $port_leaf_master || ![dict exists $::before $name]} {
+      continue
+    }
+    set routed [dict get $::before $name]
+    if {$routed ne $port_leaf_master && [regexp {^BUFx(4|8|12)_} $routed]} {
+      $inst swapMaster [[ord::get_db] findMaster $routed]
+      puts "late port registers: leaf $name back to $routed"
+      incr count
+    }
+  }
+  return $count
+}
+
 proc advance_late_port_leaves {clock constant_ports guard {levels 4}} {
   set corners {SS FF}
   set aim [expr {0.05 * [get_property [get_clocks $clock] period] - $guard}]
@@ -71,6 +103,8 @@ proc advance_late_port_leaves {clock constant_ports guard {levels 4}} {
       }
     }
   }
+  puts [format "late port registers: %d beyond the aim of %.1f ps on %d leaves" \
+    [llength [concat {*}[dict values $leaves]]] $aim [dict size $leaves]]
   set kept 0
   dict for {leaf members} $leaves {
     set inst $leaf
@@ -91,6 +125,9 @@ proc advance_late_port_leaves {clock constant_ports guard {levels 4}} {
           puts [format "late port registers: %s from %s to %s, %d late registers behind it %.1f -> %.1f ps, earliest port register %.1f ps" \
             [$inst getName] [$old getName] [$new getName] [llength $members] $latest $new_latest $new_earliest]
           set offsets $trial
+          if {[dict exists $::before [$inst getName]] && [dict get $::before [$inst getName]] eq [$old getName]} {
+            dict set ::before [$inst getName] [$new getName]
+          }
           incr kept
         } else {
           $inst swapMaster $old
@@ -108,6 +145,7 @@ if {[info commands balance_port_registers_default] eq ""} {
   rename balance_port_registers balance_port_registers_default
   proc balance_port_registers {clock constant_ports {guard 12.0}} {
     set nets [balance_port_registers_default $clock $constant_ports $guard]
+    take_back_leaf_swaps
     advance_late_port_leaves $clock $constant_ports $guard
     return $nets
   }
