@@ -50,17 +50,17 @@ roslyn_hfu,bench_read_latency_max,7
 roslyn_hfu,bench_read_latency_min,7
 roslyn_hfu,bench_same_address_rate_x100,100
 roslyn_hfu,bench_spread_rate_x100,400
-roslyn_hfu,cell_area_um2,2989.06
+roslyn_hfu,cell_area_um2,2987.46
 roslyn_hfu,core_area_um2,59127.1
 roslyn_hfu,die_area_um2,60197.4
 roslyn_hfu,excepted_endpoints,3252
 roslyn_hfu,exceptions,11
-roslyn_hfu,hold_slack_ns,0.004716
+roslyn_hfu,hold_slack_ns,0.007897
 roslyn_hfu,max_delays_ns,0.9
 roslyn_hfu,period_ns,0.909
-roslyn_hfu,power_mw,147.942
+roslyn_hfu,power_mw,147.933
 roslyn_hfu,read_latency_difference,0
-roslyn_hfu,setup_slack_ns,0.008528
+roslyn_hfu,setup_slack_ns,0.009042
 roslyn_hfu,synth_cells,15138
 roslyn_hfu,timed_endpoints,19986
-roslyn_hfu,wire_length_um,238335
+roslyn_hfu,wire_length_um,238307

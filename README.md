@@ -8,13 +8,13 @@ The bank partition as routed (M4 blue, M5 red, M6 green), with its five SRAMs in
 
 ## Status
 
-The design is not signed off. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change. The fifth pass (runs/fifth-pass.rst) rebuilt every level from the committed files into an empty build folder and ran sign-off on each. The sixth pass (runs/sixth-pass.rst) ran the ECO stage in full on the fold and signed the fold off from it. The seventh pass (runs/seventh-pass.rst) rebuilt the bank and the fold into an empty build folder, signed the bank off again, and took the fold through an ECO stage with useful skew at its failing launch registers and Vt swaps on the extracted wires. The eighth pass (runs/eighth-pass.rst) routed and signed off the top on those views, added Vt swaps at the launch flops and clock leaves and slower Vt for hold after the ECO route, signed the fold off, and rebuilt the top on it. The ninth pass (runs/ninth-pass.rst) mended the rebuilt top's clock tree and ECO stage and signed it off again.
+Every level stands at SIGNOFF PASS from one build (eleventh pass, runs/eleventh-pass.rst). The project's own flat timing check fails, and stands in signoff/pending with the die sizing. Every level reached GDS and a full sign-off run in both modes in the first full pass (runs/first-full-pass.rst) and again in the second pass (runs/second-pass.rst). The third pass (runs/third-pass.rst) answered the second pass's misses at their causes, and the fourth pass (runs/fourth-pass.rst) rebuilt the fold with a new return budget, a delay-chain trim, clock clusters and a credit counter change. The fifth pass (runs/fifth-pass.rst) rebuilt every level from the committed files into an empty build folder and ran sign-off on each. The sixth pass (runs/sixth-pass.rst) ran the ECO stage in full on the fold and signed the fold off from it. The seventh pass (runs/seventh-pass.rst) rebuilt the bank and the fold into an empty build folder, signed the bank off again, and took the fold through an ECO stage with useful skew at its failing launch registers and Vt swaps on the extracted wires. The eighth pass (runs/eighth-pass.rst) routed and signed off the top on those views, added Vt swaps at the launch flops and clock leaves and slower Vt for hold after the ECO route, signed the fold off, and rebuilt the top on it. The ninth pass (runs/ninth-pass.rst) mended the rebuilt top's clock tree and ECO stage. The tenth pass (runs/tenth-pass.rst) ran the fold's ECO stage again with a step that takes oversized delay cells off near-critical setup paths, and mended the top's tree steps for the new fold views; the top then missed only port skew, by 3.0 ps at FF.
 
-- The bank partition stands at SIGNOFF PASS, with all 27 checks passed (fifth pass, and again on the seventh pass's rebuild).
-- The fold partition, built through the ECO stage, stands at SIGNOFF PASS with all 27 checks passed (eighth pass): setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.3 ps, and again in the ninth pass on its final stage written anew. After its route, the ECO stage put the walkers' loop counters, which launched the last setup misses from three slow leaves of the register tree, and those leaves onto SLVT, and put the cells of the credit counter's short port-input paths one threshold slower for hold.
-- The top, rebuilt on the eighth pass's fold views (ninth pass, runs/ninth-pass.rst), ends SIGNOFF FAIL on one check: setup misses by 1.7 ps at SS on one of 9,552 endpoints (`spread_value[123]` into a spread port register, a port input that carries hold delay cells), which stands in signoff/pending. Hold, port skew, routing, DRC, LVS, IR drop (1.98%) and the levels check on both partitions pass. The pass moves clock-tree branch buffers that stand far from their sinks to the sinks' median after the tree (the rebuilt top's tree went from -42.5 to +1.6 ps of FF hold after repair), keeps partitions out of the ECO stage's useful-skew step, and takes the eighth pass's port-register moves up the tree back out.
-- The tenth pass (runs/tenth-pass.rst) ran the fold's ECO stage again and rebuilt the top on its views, so that every level comes from one build. The bank and the fold sign off (SIGNOFF PASS, 27 checks each). The top's setup miss is gone (setup +8.5 ps at SS, hold +4.7 ps at FF), but it ends SIGNOFF FAIL on port skew: 48.4 ps at FF and 46.7 ps at TT against 45.5 ps, 12 of 940 port registers. The ECO stage now steps oversized delay cells down on near-critical setup paths, the final stage reads its SDC after the wires, and the top's tree steps were mended for the new tree.
-- Flat timing, idle power (12.06%), the SLVT share and the scan flush ran on the tenth pass's build.
+- The eleventh pass (runs/eleventh-pass.rst) rebuilt every level from the committed files into an empty build folder on a new machine (partitions in 2 hours 20 minutes, the top in 64 minutes), with the tenth pass's figures at every stage, and mended the top's late port registers in the top's ECO stage: the leaf swaps to BUFx12f, whose larger input slowed the long net above them, are taken back, and the tree above the late registers steps to SLVT of the same size, which keeps the routed wires.
+- hfu_bank: SIGNOFF PASS, 27 checks; setup +7.6 ps at SS, hold +7.1 ps at FF, port skew 29.8 ps, IR drop 0.31%.
+- hfu_fold: SIGNOFF PASS, 27 checks; setup +2.0 ps at SS, hold +2.5 ps at FF, port skew 39.2 ps, IR drop 0.36%, 19.82 mW.
+- roslyn_hfu: SIGNOFF PASS, 29 checks; setup +9.0 ps at SS, hold +12.7 ps at SS and +7.9 ps at FF, port skew 40.2 ps at FF against 45.5 ps, IR drop 1.98%, 147.9 mW; DRC, LVS and the levels check on both partitions' runs pass.
+- The project's own checks on this build: flat timing fails (setup -25.2 ps at SS at the bank copies' reset inputs, hold -9.0 ps at FF at the top's port inputs, boundary skew up to 88.1 ps against 20 ps); idle power 12.04% (pass), scan flush, SLVT share, floorplan and the four-state reset simulation pass.
 
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
 
@@ -35,17 +35,17 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (seventh pass); fold: setup +2.0 ps, FF hold +2.5 ps (eighth pass); top on the eighth pass's fold: setup -1.7 ps (one endpoint, pending), FF hold +5.2 ps (ninth pass) | signoff on each level, runs/seventh-pass.rst, runs/eighth-pass.rst, runs/ninth-pass.rst |
-| setup and hold, flat across both levels | setup +1.6 ps at SS; hold -1.8 ps at SS and -20.8 ps at FF in mode func (top registers behind the spread and noc ports, with port references from the mean over the whole unit); mode shift passes; on the ninth pass's top with the eighth pass's fold | scripts/flat_timing.sh, runs/ninth-pass.rst |
-| SLVT at most 25% of cells | bank 3.4% (seventh pass), fold 12.5% (eighth pass), top 7.6% (ninth pass), final | scripts/vt_share.tcl, runs/seventh-pass.rst, runs/eighth-pass.rst, runs/ninth-pass.rst |
-| idle standard-cell power at most 15% of full load | 11.52% (3.93 of 34.12 mW at TT), ninth pass | scripts/idle_power.sh (partitions from their sign-off netlists and TT parasitics, the top from its final stage's netlist and SPEF), runs/ninth-pass.rst |
-| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 1.98% (ninth pass) | signoff on each level, runs/fifth-pass.rst, runs/ninth-pass.rst |
-| clock skew at port registers | bank 29.8 ps, fold 39.3 ps (eighth pass), top within the limit at sign-off (ninth pass; limit 45.5 ps); at the partition boundaries up to 127.4 ps at SS and 81.5 ps at FF from each partition's mean (limit 20 ps) | signoff on each level, scripts/flat_timing.sh, runs/eighth-pass.rst, runs/ninth-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps; fold: setup +2.0 ps, FF hold +2.5 ps; top: setup +9.0 ps, FF hold +7.9 ps (eleventh pass) | signoff on each level, runs/eleventh-pass.rst |
+| setup and hold, flat across both levels | setup -25.2 ps at SS (11 endpoints, `core_reset` into bank registers); hold +15.0 ps at SS and -9.0 ps at FF in mode func (33 endpoints, top registers behind the noc and spread inputs); mode shift passes; eleventh pass (pending) | scripts/flat_timing.sh, runs/eleventh-pass.rst |
+| SLVT at most 25% of cells | bank 3.4%, fold 12.5%, top 7.1% (eleventh pass), final | scripts/vt_share.tcl, runs/eleventh-pass.rst |
+| idle standard-cell power at most 15% of full load | 12.04% (4.14 of 34.35 mW at TT), eleventh pass | scripts/idle_power.sh (every level from its sign-off netlist and TT parasitics), runs/eleventh-pass.rst |
+| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 1.98% (eleventh pass) | signoff on each level, runs/eleventh-pass.rst |
+| clock skew at port registers | bank 29.8 ps, fold 39.2 ps, top 40.2 ps at FF (limit 45.5 ps), eleventh pass; at the partition boundaries up to 88.1 ps at SS and 76.7 ps at FF from each partition's mean (limit 20 ps, pending) | signoff on each level, scripts/flat_timing.sh, runs/eleventh-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 290.304 x 207.360 um die (1.40:1), 288.144 x 205.200 um core; 6.4% over the 52% sizing, for the north margin (departure) | runs/top-route.rst |
 | coverage at least 90% of lines and branches | 99.4% lines, 97.9% branches | signoff coverage, top bench |
 
-Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 37,470, top 15,138 (fifth pass). The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing (fifth pass), the bank holds 18,985 cells and fills 60.5% of its core, the fold 45,531 cells at 62.2% (45,637 after the seventh pass's ECO), and the top's own 19,883 cells (2,962 um2) fill 20.2% of its channels and margins.
+Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 37,470, top 15,138 (fifth pass). The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing (fifth pass), the bank holds 18,985 cells and fills 60.5% of its core, the fold 45,531 cells at 62.2% (45,637 after the seventh pass's ECO), and the top's own 19,883 cells (2,962 um2) fill 20.2% of its channels and margins; after the eleventh pass's ECO stage the top holds 20,162 cells of its own (2,987.5 um2, 20.4%).
 
 `signoff run signoff/roslyn_hfu.toml --only lock,design,bench,coverage,mutants` passes: 11 bench runs, coverage, and 26 of 30 mutants (18 of 20 in control logic). `--early` passes on every level. Gate simulation passes on the bank's synthesised and final netlists. tests/link_race/run.sh runs the one bench run that looks inside the design (design review S1) on the RTL.
 
