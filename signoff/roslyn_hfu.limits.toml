@@ -85,3 +85,13 @@ max = 0
 [[goal]]
 figure = "bench_same_address_rate_x100"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 56581
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41
