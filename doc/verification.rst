@@ -109,9 +109,10 @@ two_folds       Epochs 0, 1 and 0. The second fold's ``+x`` and ``+y``          
                 spread and zero inbound values, so every flit and beat must be
                 zero.
 descriptors     Reset value of every register, then phase x walks with y          walks and descriptors,
-                descending and phase y walks with x descending and a fold. Then   READ_LATENCY, bank queues
-                three folds with small walks (below), the reset walks written
-                back, and a last fold.
+                descending and phase y walks with x descending and a fold. Then   READ_LATENCY, bank queues,
+                six folds with small walks (below), four of them with every       STALLS
+                phase y request in one bank, the reset walks written back, and
+                a last fold.
 link_race       A fold (epoch 1), then an APB reset whose reset link request      resets, APB and core        S1
                 resolves one ``clk`` edge late in the core, so the cleared        handshakes, reset link
                 command toggle arrives a cycle ahead of the request. The core
@@ -123,6 +124,8 @@ link_race       A fold (epoch 1), then an APB reset whose reset link request    
                 APB side. The APB side must not capture the toggle edge that
                 the reset made, and STATUS and the counters read zero once the
                 core is back. A last fold.
+read_queue      The four bank queue folds of the descriptors run on their own     bank queues, STALLS
+                (see Bank queues below).
 ==============  ================================================================  ==========================  =============
 
 Stall count
@@ -135,11 +138,31 @@ Small walks
 
 The first small fold of the descriptors run covers one row of 12 points in phase x (x 0..2 and 16..18, y 3, z 6..9), one column of 3 points in phase y (x 3, z 5) and two rows of 3 points in phase z (x 3, y 4 and 5), which gives 3, 1 and 2 flits. Its send walks read banks 1 to 3 only, so ``READ_LATENCY`` of bank 0 must read 0 while the bank returns final sums of accumulates.
 
-The second small fold keeps that phase x and walks 39 single points in phases y and z (x 3..15). The phase y send walk reads y 17 at z 2, 10 and 18, and the receive walk adds into y 1 at z 0, 8 and 16, all in bank 3. The ``-y`` neighbour is ready at the start and the ``-x`` neighbour is 100 cycles late, so the ten phase y flits wait in their slots and both fold sources compete for bank 3 from the phase x barrier on. Phase z receives x 3..15, y 1, z 0..2 and sends z 16..18 of the same rows, so every point that phase y touched is cleared.
-
-The third small fold sends and receives one flit of two points in each of phases x and y (x 16 and 0, y 3, z 3..4, then x 3, y 16..17 and 0..1, z 3) and keeps the phase z walks of the first.
+The next four folds are the bank queue folds (below), one for each bank. The last small fold sends and receives one flit of two points in each of phases x and y (x 16 and 0, y 3, z 3..4, then x 3, y 16..17 and 0..1, z 3) and keeps the phase z walks of the first.
 
 Because these receive walks do not visit every inside point, every received point is either final in its phase or visited again later, and spread points go only to points of the six walks. Any other point would keep its sum after the fold.
+
+Bank queues
+~~~~~~~~~~~
+
+Each bank queue fold keeps the phase x walks of the first small fold and puts every phase y request into one bank. Both phase y walks visit 39 single points at x 3..15, three z eight apart in one row, so that no two walk points share a word:
+
+====  ====================  ====================
+bank  phase y sends         phase y receives
+====  ====================  ====================
+0     y 18, z 0, 8, 16      y 1, z 2, 10, 18
+1     y 16, z 0, 8, 16      y 0, z 0, 8, 16
+2     y 17, z 0, 8, 16      y 0, z 1, 9, 17
+3     y 17, z 2, 10, 18     y 1, z 0, 8, 16
+====  ====================  ====================
+
+The ``-y`` neighbour is ready at the start and the ``-x`` neighbour is 100 cycles late, so the ten phase y flits wait in their slots and both fold sources queue in that bank alone from the phase x barrier on. Phase z receives z 0..2 of the receive row and sends its z 16..18, so every point that phase y touched is cleared. Only the descriptor registers that change from one fold to the next are written.
+
+Each fold starts after a ``CONTROL.CLEAR``, and ``STALLS`` of the walked bank must then reach 70. While both queues hold requests the bank grants them in turn, and every cycle until the 39 reads are done is a stall cycle, about 78 in all. The design gives 105 to 110. With both neighbours on time the flits no longer wait at the barrier, and a copy of the bench with those skews fails every fold with counts of 29 to 35.
+
+The read source cannot fill its queue at QUEUE_DEPTH 14. The fold partition holds ten read tags, and a read request puts at most one operation into any bank, so at most ten read operations of one bank stand between the top's credit counter and the bank's credit return. In these folds at most 7 of the 14 read credits of the walked bank are in use, because the bank serves the read source only every second cycle and a tag also spends about seven cycles outside the queue. The accumulate source has no such bound, and its credits in the walked bank run out in every one of these folds. Both figures come from a counter added to a scratch copy of the RTL, outside the bench.
+
+``tests/cases/read_queue.sh`` builds the bench on the RTL with Verilator and runs read_queue with seeds 1 to 3. It takes ``--rtl DIR`` to run on another copy of the RTL and ``--out DIR`` for its build folder (``build/read_queue`` when absent). The sign-off bench runs the same folds inside the descriptors run.
 
 Four further cases come from the reviews of the plan. Credits granted by a neighbour that starts first are covered by skew and two_folds. Handshake toggles at power-up and after either reset are covered by apb_reset and core_reset, where any credit granted without a start write fails the run. The early ``-y`` neighbour is the first fold of skew. A core reset in mid drain is in core_reset, under the edge and reset monitors.
 
@@ -171,21 +194,41 @@ figure                                   run           definition
 Results
 -------
 
-All eleven runs pass on the current RTL with seeds 1, 2 and 3. Together they take about 2.0 s of simulation on one core. The Verilator build takes about 47 s with four jobs.
+All eleven sign-off runs and read_queue pass on the current RTL with seeds 1, 2 and 3. Together they take about 2 s of simulation on one core, and the descriptors run is the longest at 19,452 cycles. The Verilator build takes about 47 s with four jobs. ``signoff run signoff/roslyn_hfu.toml --only design,bench,coverage`` passes, with 99.4% of lines and 98.0% of branches covered.
 
 ==========================  ========
 figure                      seed 1
 ==========================  ========
-fold_cycles                 969
+fold_cycles                 970
 spread_rate_x100            400
 same_address_rate_x100      100
 read_latency_min            7
 read_latency_max            7
 ==========================  ========
 
-The skew run reports 964 cycles from the start write to the last beat with the early neighbours, phase y sends 35 cycles after the last phase x flit, and 1,304 cycles with the late ``-x`` neighbour.
+The skew run reports 963 cycles from the start write to the last beat with the early neighbours, phase y sends 35 cycles after the last phase x flit, and 1,304 cycles with the late ``-x`` neighbour.
 
-The mutant check catches 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic. Two survivors only keep a root clock gate open (the fold wake stuck high, and the bank 1 gate's test enable inverted), which changes power and nothing at the ports. One changes the arbiter's first grant after reset, which only moves adds whose order the specification leaves free. One lets the bank 3 read mapper send without a queue credit, which no run reaches (see below). Of the control survivors, one starts the bank clear at another row but still visits all 128 rows, and one makes a receive walker load its y jump in every cycle, which no run shows at the ports and which we expect to be harmless while the descriptors are held stable.
+Sign-off's gate-level simulation replays every run, the workload included, on the synthesised and the final netlist of each level, with the other levels as RTL and cells without delay. In the last full sign-off run of each level the workload printed ``read_latency_min`` and ``read_latency_max`` of 7 on every netlist, from seeds 1 to 3 and from all ones.
+
+The mutant check (``signoff run signoff/roslyn_hfu.toml --only mutants``) catches 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic, after one control mutant was proved equivalent and replaced. The six survivors change nothing at the ports:
+
+========  ==================================================  =====================================================
+mutant    change                                              why no run sees it
+========  ==================================================  =====================================================
+4         bank 3 read credit counter always reports a credit  at most ten read operations of one bank are
+                                                              outstanding, so its 14 credits never run out
+5         bank 1 arbiter leaves reset pointing past source 0  only the first grant after reset moves, and the
+                                                              order of adds to one word is free between sources
+6         fold wake stuck high                                the fold's root clock gate stays open (power only)
+28        test enable of the bank 1 root gate inverted        with ``scan_en`` low the gate stays open (power only)
+92        bit 5 of the bank 3 clear row inverted at each      the clear still writes each of the 128 rows once and
+          load                                                ends in the same cycle, in another order
+105       receive walker reloads its y jump in every cycle    the walk phase changes only after a walk has ended
+                                                              and the descriptors only at the start, so the value
+                                                              reloaded is the one that the walk loaded
+========  ==================================================  =====================================================
+
+Mutant 4 was applied by hand to scratch copies of the RTL. With QUEUE_DEPTH at 14 read_queue still passes. With QUEUE_DEPTH lowered to 4 or 5, within the specification's 4 to 16, every seed of read_queue fails with ``bank 3 queue walks: fold not finished 3034 cycles after its start``, because a read sent without a credit overruns the bank 3 read queue and a return never arrives. The unchanged copies at those depths pass. The same change in the bank 0 counter fails the bank 0 fold at depth 4. At QUEUE_DEPTH 6 the read queue never overflows in these folds, and the mutant survives. The reasons for mutants 92 and 105 are argued from the RTL and were not proved.
 
 Two behaviours are tolerated and noted here:
 
@@ -198,8 +241,8 @@ Not covered
 - The downstream models stand for their neighbours' earlier phases with fixed offsets instead of sharing a real 64-slot pool with other senders.
 - Credits of the other epoch arriving during a fold are only exercised through the next fold's early neighbours, not as stray credits.
 - Walk points outside the shell are not tested, and no receive walk set that leaves inside points unvisited is run with data in those points.
-- ``STATUS.PHASE`` and counter saturation at 65,535 are not checked. ``STALLS`` is checked only after the conflict bursts, and only printed after the workload fold.
-- Whether a fold source ever fills its bank queue is not visible at the ports. The bank 3 walks of the descriptors run aim at it, but no run is known to reach the credit limit of a fold source.
+- ``STATUS.PHASE`` and counter saturation at 65,535 are not checked. ``STALLS`` is checked only after the conflict bursts and the bank queue folds, and only printed after the workload fold.
+- No run reaches the read credit limit of a bank, and at QUEUE_DEPTH 14 none can. The accumulate credit limit is reached in the bank queue folds, but only a probe outside the bench shows it.
 - An accumulate and a read-clear of the same half two cycles apart cannot be set up from the ports, because the barrier separates an accumulate from a later phase's send read of its point. The early ``-z`` neighbour of the skew run makes phase z accumulates and send reads run together on the words that pair z = 2 with z = 16, but the bench cannot see how close they come in the bank.
 - Only a few reset instants are tried in each run, at random points within a cycle.
 - Scan, clock gating and the four-state reset behaviour belong to other checks.

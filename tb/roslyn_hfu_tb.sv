@@ -1810,20 +1810,9 @@ module roslyn_hfu_tb;
     if (send_flits[0] != 3 || send_flits[1] != 1 || send_flits[2] != 2 || (read_banks[0] | read_banks[1] | read_banks[2]) != 4'b1110)
       bench_error("small walks set up");
 
-    // Phase y sends (x 3..15, y 17, z 2, 10 and 18) and receives (y 1,
-    // z 0, 8 and 16) are single points in bank 3. With the phase y flits
-    // already waiting at the phase x barrier, both fold sources fill their
-    // bank 3 queues together. Phase z then clears the receive points at
-    // z 0 and sends those at z 16.
-    changed[2] = make_descriptor(3, 17, 2, make_loop(2, 8, -24), make_loop(0, 1, -1), make_loop(12, 1, -13));
-    changed[3] = make_descriptor(3, 1, 0, make_loop(2, 8, -24), make_loop(0, 1, -1), make_loop(12, 1, -13));
-    changed[4] = make_descriptor(3, 1, 16, make_loop(2, 1, -3), make_loop(0, 1, -1), make_loop(12, 1, -13));
-    changed[5] = make_descriptor(3, 1, 0, make_loop(2, 1, -3), make_loop(0, 1, -1), make_loop(12, 1, -13));
-    set_skews(100, -340, 0, 0, 0, 0);
-    small_walk_fold(changed, 1, "bank 3 contention walks");
-    if (send_flits[1] != 10 || read_banks[1] != 4'b1000)
-      bench_error("bank 3 contention walks set up");
-    set_skews(0, 0, 0, 0, 0, 0);
+    // single-point walks into each bank, epochs 1, 0, 1, 0
+    for (int b = 0; b < 4; b++)
+      bank_queue_fold(b, (b + 1) % 2);
 
     // one flit of two points in each of phases x and y
     changed[0] = make_descriptor(16, 3, 3, make_loop(1, 1, -2), make_loop(0, 1, -1), make_loop(0, 1, -1));
@@ -1832,7 +1821,7 @@ module roslyn_hfu_tb;
     changed[3] = make_descriptor(3, 0, 3, make_loop(0, 1, -1), make_loop(1, 1, -2), make_loop(0, 1, -1));
     changed[4] = make_descriptor(3, 4, 16, make_loop(2, 1, -3), make_loop(1, 1, -2), make_loop(0, 1, -1));
     changed[5] = make_descriptor(3, 4, 0, make_loop(2, 1, -3), make_loop(1, 1, -2), make_loop(0, 1, -1));
-    small_walk_fold(changed, 0, "two-point walks");
+    small_walk_fold(changed, 1, "two-point walks");
 
     // back to the reset walks
     for (int n = 0; n < 6; n++)
@@ -1841,14 +1830,75 @@ module roslyn_hfu_tb;
     check_descriptors("restored descriptors");
     queue_random_points(1200);
     wait_spread_empty(3000);
-    launch_fold(1);
+    launch_fold(0);
     finish_fold(2000, "restored walks");
   endtask
 
-  task automatic small_walk_fold(descriptor_t walks[6], int epoch, string what);
+  task automatic test_read_queue();
+    for (int b = 0; b < 4; b++)
+      bank_queue_fold(b, (b + 1) % 2);
+  endtask
+
+  // Phase y sends and receives 39 single points of one bank (x 3..15, three
+  // z eight apart), so every request is one operation in that bank. The -y
+  // flits wait in their slots for the late -x neighbour, and from the
+  // phase x barrier on both fold sources queue in that bank alone. Phase z
+  // clears the receive rows at z 0..2 and sends their z 16..18.
+  task automatic bank_queue_fold(int bank, int epoch);
+    descriptor_t walks[6];
+    int send_y[4] = '{18, 16, 17, 17};
+    int send_z[4] = '{0, 0, 0, 2};
+    int receive_y[4] = '{1, 0, 0, 1};
+    int receive_z[4] = '{2, 0, 1, 0};
+    bit [15:0] spaced;
+    bit [15:0] single;
+    bit [15:0] planes;
+    bit [15:0] three;
+    bit [31:0] stalls;
+    string what;
+
+    what = $sformatf("bank %0d queue walks", bank);
+    spaced = make_loop(2, 8, -24);
+    single = make_loop(0, 1, -1);
+    planes = make_loop(12, 1, -13);
+    three = make_loop(2, 1, -3);
+    walks[0] = make_descriptor(16, 3, 6, make_loop(3, 1, -4), single, three);
+    walks[1] = make_descriptor(0, 3, 6, make_loop(3, 1, -4), single, three);
+    walks[2] = make_descriptor(3, send_y[bank], send_z[bank], spaced, single, planes);
+    walks[3] = make_descriptor(3, receive_y[bank], receive_z[bank], spaced, single, planes);
+    walks[4] = make_descriptor(3, receive_y[bank], 16, three, single, planes);
+    walks[5] = make_descriptor(3, receive_y[bank], 0, three, single, planes);
+
+    // only the registers that differ from the last fold
+    for (int n = 0; n < 6; n++) begin
+      for (int w = 0; w < 4; w++)
+        if (descriptor_register(walks[n], w) != descriptor_register(descriptors[n], w))
+          apb_write(DESCRIPTORS + 12'(16 * n + 4 * w), descriptor_register(walks[n], w));
+      descriptors[n] = walks[n];
+    end
+
+    spread_walked_points(walks);
+    clear_flags();
+
+    set_skews(100, -340, 0, 0, 0, 0);
+    launch_fold(epoch);
+    finish_fold(3000, what);
+    set_skews(0, 0, 0, 0, 0, 0);
+    if (send_flits[1] != 10 || receive_flits[1] != 10 || read_banks[1] != 4'(1 << bank))
+      bench_error({what, " set up"});
+
+    // Both queues of the bank stay backlogged for about 78 cycles after the
+    // barrier, while the bank grants them in turn.
+    apb_read(STALLS + 12'(4 * bank), stalls);
+    $display("%s: %0d stall cycles in bank %0d", what, stalls[15:0], bank);
+    if (stalls[15:0] < 70)
+      bench_error($sformatf("%s: STALLS bank %0d is %0d, expected at least 70", what, bank, stalls[15:0]));
+  endtask
+
+  // Two points on every point of the six walks, then wait until the spread
+  // queues are empty.
+  task automatic spread_walked_points(descriptor_t walks[6]);
     int points[$];
-    write_descriptors(walks);
-    check_descriptors(what);
     spread_hold = 1'b1;
     for (int n = 0; n < 6; n++) begin
       walk(walks[n], points);
@@ -1859,6 +1909,12 @@ module roslyn_hfu_tb;
     wait_cycles(1);
     spread_hold = 1'b0;
     wait_spread_empty(1000);
+  endtask
+
+  task automatic small_walk_fold(descriptor_t walks[6], int epoch, string what);
+    write_descriptors(walks);
+    check_descriptors(what);
+    spread_walked_points(walks);
     launch_fold(epoch);
     finish_fold(3000, what);
   endtask
@@ -2101,6 +2157,7 @@ module roslyn_hfu_tb;
       "skew": test_skew();
       "two_folds": test_two_folds();
       "descriptors": test_descriptors();
+      "read_queue": test_read_queue();
 `ifdef HFU_LINK_RACE
       "link_race": test_link_race();
 `endif
