@@ -237,28 +237,27 @@ final:
 check: bank-check fold-check top-check
 
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, SPEF and resolved SDC for both modes, the LEF
-# and one Liberty file a corner, and the unit's netlist flattened. Taps and
-# fillers have no Liberty and stay in the flat netlist as empty cells.
+# Taken from a signed-off build as it stands, so run make signoff first:
+# the top's GDS, each level's netlist, SPEF and SDC for each corner, the
+# partitions' LEF and Liberty, and the unit's flattened netlist. Nothing is
+# rebuilt here, and a missing or changed input stops the hand-off.
+# HANDOFF_FROM names another build folder, such as a kept copy of one.
 HANDOFF := build/handoff
-LEVELS := hfu_bank hfu_fold roslyn_hfu
+HANDOFF_FROM := build
 
-.PHONY: handoff signoff flat-timing idle-power
-handoff: final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && cd $(BUILD)/$$level/final && \
-	  cp final.gds ../../../handoff/$$level/$$level.gds && \
-	  cp final.v ../../../handoff/$$level/$$level.v && \
-	  cp final.spef ../../../handoff/$$level/$$level.spef && \
-	  cp $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $${level}_func.sdc $${level}_shift.sdc \
-	    ../../../handoff/$$level/ && cd - > /dev/null || exit 1; \
-	done
-	$(YOSYS) -q -l $(HANDOFF)/flatten.log -p "read_liberty -lib $(BUILD)/lib/*_TT_*.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib; \
-	  read_verilog $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.v); \
-	  hierarchy -top roslyn_hfu; flatten; select -assert-none t:hfu_bank t:hfu_fold; \
-	  write_verilog -noattr $(HANDOFF)/roslyn_hfu_flat.v"
-	ls $(HANDOFF)/*
+.PHONY: handoff picture signoff flat-timing idle-power
+handoff:
+	BUILD_ROOT=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF) scripts/handoff_views.sh
+	BUILD_ROOT=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF) scripts/handoff_check.sh | tee $(HANDOFF)/check.txt; exit $${PIPESTATUS[0]}
+	$(MAKE) picture HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM)
+	cd $(HANDOFF) && find . -type f -not -path "./check/*" | sort | xargs ls -l
+
+picture:
+	mkdir -p $(HANDOFF)
+	cd $(HANDOFF_FROM)/flow/roslyn_hfu/final && "$${PYTHON_EXE:?set PYTHON_EXE to a Python with the klayout module}" $(abspath scripts/unit_picture.py) \
+	  --gds final.gds --def final.def \
+	  --sram-lefs $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --output $(abspath $(HANDOFF))/roslyn_hfu.png
 
 # SIGN-OFF
 # Every level to GDS, then signoff on each level and the project's own
