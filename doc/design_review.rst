@@ -95,6 +95,32 @@ T5    low       The inbound flit register keeps idle power within target     The
 ====  ========  ===========================================================  ===========================================================  ==============================
 
 
+Fourth review
+-------------
+
+The change that restored the outline (fold strip flit pins in bit order along its north edge, a 2.16 um north margin, 8.64 um west and east margins) and the reset register of each partition were reviewed in the same way. The reviewer assumed the stock ASAP7 track pitches (M5 0.048 um, M7 0.064 um).
+
+====  ========  ===========================================================  ===========================================================  ==============================
+id    severity  failing case                                                 fix                                                          covered by
+====  ========  ===========================================================  ===========================================================  ==============================
+U1    medium    At 52% of the 56,581 um2 die the unit would hold 29,422      The plan now says that each partition is sized at 52% and    the floorplan logs of each
+                um2 of cells and SRAMs, but the partitions at 52% and the    the die adds channels and margins. From the synthesised      level
+                estimated cell counts leave the top needing 9,018 um2, so    areas the unit starts at 42%. The fold strip itself stands
+                the die is not at 52% as the plan said.                      at 52.4%, so it is not padded.
+U2    medium    The top's own registered core reset still drives top flops   None. Those paths lie inside the top and are timed by its    top sign-off; flat timing
+                in every margin and channel, up to about 230 um from any     own sign-off and by flat timing.
+                one place.
+U3    medium    A 2.16 um band may hold no M6 strap of one supply net at     None needed. The top's floorplan holds M6 strap segments of  top sign-off grid and IR
+                the 5.4 um pitch, leaving the margin's rails fed only from   both VDD and VSS inside the north band.                      drop
+                the side margins.
+U4    low       At a 0.576 um pin pitch some fold pins would fall on the     None needed. The fold's M5 straps stop 1 um short of its     fold sign-off DRC; pin check on
+                fold's 2.7 um M5 straps if the straps reached the edge.      north edge, and no pin stands within 24 nm of one.           the floorplan database
+U5    low       Partition origins are odd multiples of 0.024 um, so most     None. The partitions have kept these origins through every   top sign-off DRC and routing
+                partition pins sit half an M4 or M5 track off the top's      earlier routed top, which routed clean.
+                grid.
+====  ========  ===========================================================  ===========================================================  ==============================
+
+
 Sign-off findings
 -----------------
 

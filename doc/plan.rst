@@ -351,7 +351,7 @@ The APB side treats itself as busy from a START write until a status snapshot ar
 Resets
 ~~~~~~
 
-``rst_n`` and ``presetn`` are synchronised in their own domains, assertion and release alike, so every output changes only on its clock. The synchroniser output forces the valid and ready outputs low at once, and the logic behind them enters reset one cycle later. The registered core reset is held for four cycles after the synchroniser releases, so that every gated partition sees clock edges in reset, and the ports stay forced while either the synchroniser or the registered reset is asserted. No port accepts a transfer while the logic behind it is in reset. Core logic uses synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+``rst_n`` and ``presetn`` are synchronised in their own domains, assertion and release alike, so every output changes only on its clock. The synchroniser output forces the valid and ready outputs low at once, and the logic behind them enters reset one cycle later. The registered core reset is held for four cycles after the synchroniser releases, so that every gated partition sees clock edges in reset, and the ports stay forced while either the synchroniser or the registered reset is asserted. Each partition takes its reset from a register of its own, placed beside its reset pin, which loads in the same cycle as the top's. A single register driving all five partitions missed setup in flat timing, because the wire crossed the die before the partition's own reset tree began. No port accepts a transfer while the logic behind it is in reset. Core logic uses synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 
 A core reset alone aborts the fold. Every core port deasserts valid and ready, flits and credits in flight are dropped, and APB accesses to core state return PSLVERR until the core is out of reset and has cleared its banks. The integration notes state that every node is flushed before the next start. Because the epoch is one bit, a flush must hold every core in reset for longer than the worst-case network delivery time after the last node entered reset, and no node may start until every node has left reset. The fold protocol model found that a shorter flush lets a stale credit of the aborted fold be spent two folds later.
 
@@ -372,7 +372,7 @@ There are eight chains at the top. Chain i runs from ``scan_in[i]`` through segm
 Floorplan
 ---------
 
-The die is 290.304 x 207.360 um (1.40:1). Sized from 52% starting utilisation of the synthesised cells and SRAMs of all levels, it was 281.664 x 200.880 um, with margins of 2.16 um north and south and 8.64 um west and east. The north margin grew to 8.64 um for the network registers (below), and the west and east margins to 12.96 um to keep 1.4:1, so the die is 6.4% larger than that sizing gave and its starting utilisation is 48.9%. This departs from the specification's sizing rule; the channels stay within its 12 um. The fold partition spans the north edge, and the four bank copies fill the rest in two rows, mirrored so that each copy's request and return pins face the central cross of channels:
+The die is 281.664 x 200.880 um (1.40:1, 56,581 um2). Each partition is sized at 52% starting utilisation of its synthesised cells and SRAMs, and the die adds the channels and margins around them, with margins of 2.16 um north and south and 8.64 um west and east. The top's own synthesised cells (2,350 um2) fill 20% of the 11,692 um2 of core that the partitions leave, so the unit as a whole starts at 42% utilisation. The fold partition spans the north edge, and the four bank copies fill the rest in two rows, mirrored so that each copy's request and return pins face the central cross of channels:
 
 =========  ===========  =========
 instance   orientation  position
@@ -384,7 +384,9 @@ u_bank2    MX           west, lower row
 u_bank3    R180         east, lower row
 =========  ===========  =========
 
-The vertical channel between the bank columns is 11.664 um wide and the two horizontal channels 10.8 um high, under the specification's 12 um. The core sits 1.08 um inside the die on every side. The top's own logic sits in the channels and in margins of 12.96 um at the west and east edges, which carry the spread and drain wiring, and of 8.64 um at the north edge, which holds the network registers. The fold strip's flit pins stand 82 to a 10 um stretch of its north edge, so each noc pin is placed on the free M7 track nearest the strip pin that it feeds or is fed by, at least two tracks from the next. The 136 inbound pins then spread over about 26 um around that stretch, and the network registers sit between the two rows of pins. With a 2.16 um north margin the registers lay in one line along 170 um and global routing overflowed over the strip. The spread mappers therefore lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
+The vertical channel between the bank columns is 11.664 um wide and the two horizontal channels 10.8 um high, under the specification's 12 um. The core sits 1.08 um inside the die on every side. The top's own logic sits in the channels and margins. The west and east margins carry the spread and drain wiring, and the north margin holds the network registers in six rows between the die edge and the fold strip.
+
+The network registers fit that thin band because the fold strip's flit pins stand in bit order along the middle 161 um of its north edge, 0.576 um apart. Each ``flit_in`` bit stands beside the ``flit_out`` bit of the same index, and the valid and credit pins sit at the centre. Each noc pin is placed on the free M7 track nearest the strip pin that it feeds or is fed by, so every network register lies between its two pins and both of its wires run straight. Earlier builds left the strip's pins to the pin placer, which crowded 141 of them into 20 um over the SRAMs. The registers then needed an 8.64 um north margin, and the die was 6.4% over the sizing above. The spread mappers lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
 
 A bank partition is 125.280 x 62.640 um at 52% utilisation, twice as wide as high so that the top comes out at 1.4:1. Its five SRAMs stand upright side by side along the edge away from the crossbar, each with a 6 um pin-access gap on its pin side (west in the R0 copy) and a 1 um halo. The pipeline fills the rest, between the SRAMs and the request pins. The fold strip is 262.224 x 47.520 um, as wide as the two bank columns and their channel, with its four SRAMs in the middle of the north edge under the network pins, the drain pins east and the crossbar pins south. Partitions route on M1 to M6.
 

@@ -25,6 +25,44 @@ set pin_sides {
   south {clk reset wake scan_* start epoch descriptors* busy phase* accumulate_* read_* return_* parity_error}
 }
 
+# NETWORK PINS
+# The flit pins stand in bit order along the middle of the north edge, each
+# flit_in bit beside the flit_out bit of the same index, with the valid and
+# credit pins at the centre. The top's noc pins stand over them in the same
+# order, so each network register in the top's north margin sits between
+# its two pins. Left to the pin placer, 141 of them crowded into 20 um over
+# the SRAMs, and the top's registers needed an 8.64 um margin.
+set network_pin_pitch 0.576
+
+proc before_place_pins {} {
+  global network_pin_pitch
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set names {}
+  for {set i 0} {$i < 68} {incr i} {
+    lappend names flit_in\[$i\] flit_out\[$i\]
+  }
+  lappend names flit_in_valid flit_out_valid credit_out_valid credit_out_phase\[0\] credit_out_phase\[1\]
+  lappend names credit_in\[0\] credit_in\[1\] credit_in\[2\]
+  for {set i 68} {$i < 136} {incr i} {
+    lappend names flit_in\[$i\] flit_out\[$i\]
+  }
+
+  set die [$block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set pitch [expr {round($network_pin_pitch * $dbu / double($step))}]
+  set first [expr {round(($centre - $origin) / double($step)) - $pitch * [llength $names] / 2}]
+  set y [expr {[$die yMax] / double($dbu) - 0.036}]
+  foreach name $names {
+    set x [expr {($origin + $first * $step) / double($dbu)}]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.072}
+    incr first $pitch
+  }
+  puts "network pins: [llength $names] placed in bit order"
+}
+
 set max_routing_layer M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

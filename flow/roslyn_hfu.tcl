@@ -9,17 +9,14 @@ set clock_gate_min_flops 4
 # Channels a little under 12 um, on the 0.432 um and 2.16 um grids that keep
 # the partitions' sites and tracks on the top's.
 #
-# The north margin holds the network registers between the noc pins and the
-# fold strip's flit pins, which stand 82 to a 10 um stretch of its edge. At
-# 2.16 um it held them in one line along 170 um, and global routing
-# overflowed there and over the strip (6,985 after five iterations, 10,203
-# with the pins over the strip's). At 8.64 um it takes them beside their
-# pins, and the west and east margins grow with it to keep the die at 1.4:1.
+# The north margin holds the network registers in a band of six rows
+# between the noc pins and the fold strip's flit pins, which stand in bit
+# order along the strip's edge.
 set channel_y 10.8
-set margin_west 12.96
-set margin_east 12.96
+set margin_west 8.64
+set margin_east 8.64
 set margin_south 2.16
-set margin_north 8.64
+set margin_north 2.16
 set core_margin 1.08
 set macro_orientations {
   u_bank0 R0
@@ -260,6 +257,237 @@ proc bypass_far_buffers {clocks reach_um} {
 # The chains are trimmed as in the fold partition, after the buffers move.
 source $flow_dir/delay_chains.tcl
 
+# PARTITION CLOCK BALANCE
+# The builder balances a partition's clock pin against the mean of the
+# abstract's largest rise and fall clock tree paths (341 ps for a bank at
+# SS), through chains of delay buffers on both sides. On the eleventh pass
+# the banks' registers then stood 560 to 610 ps from the clk port at SS and
+# the top's about 625 ps, and flat timing took its port reference from that
+# mixed mean. After the tree, each partition's clock pin gets a buffer of its
+# own beside the pin. The top's register chains are trimmed towards the
+# earliest arrival that every partition can reach, and each partition is
+# then fed from the level of the tree above it where its registers come
+# nearest the mean of the top's registers, with delay buffers in front while
+# they bring it nearer. A partition's register latency is taken as the
+# midpoint of its abstract's rise clock tree paths at SS.
+proc partition_register_latency {partition} {
+  set channel [open [partition_view $partition ${partition}_SS.lib]]
+  set text [read $channel]
+  close $channel
+  set clock_pin [string range $text [string first {pin("clk")} $text] end]
+  foreach side {min max} {
+    set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\""
+    if {![regexp $pattern $clock_pin -> value($side)]} {
+      error "no $side clock tree path on clk in the $partition view"
+    }
+  }
+  expr {($value(min) + $value(max)) / 2.0}
+}
+
+proc pin_arrival_ps {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[dict get $arrivals clk SS] * 1e12}
+}
+
+proc register_mean_ps {registers} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $registers {
+    set vertex [lindex [[dict get $::trim_pins $iterm] vertices] 0]
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk SS]}]
+  }
+  expr {$sum / [llength $registers] * 1e12}
+}
+
+proc remove_empty_clock_branch {net} {
+  while {$net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Each chain end, the largest groups first, loses delay buffers while the
+# mean of its registers comes nearer the target.
+proc trim_chains_towards {target} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set ::trim_pins [dict create]
+  dict for {pin corners} $pins {
+    dict set ::trim_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set chain_ends {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![string match delaybuf* [$inst getName]]} {
+      set pin_names {A Y}
+    } elseif {[string match ICG* $master]} {
+      set pin_names {CLK GCLK}
+    } else {
+      continue
+    }
+    if {[delay_buffer_driving [$inst findITerm [lindex $pin_names 0]]] == "NULL"} continue
+    set registers [tree_registers [[$inst findITerm [lindex $pin_names 1]] getNet]]
+    if {[llength $registers]} {
+      lappend chain_ends [list [llength $registers] $inst {*}$pin_names]
+    }
+  }
+  foreach chain_end [lsort -integer -decreasing -index 0 $chain_ends] {
+    lassign $chain_end count inst input_pin output_pin
+    set input [$inst findITerm $input_pin]
+    set registers [tree_registers [[$inst findITerm $output_pin] getNet]]
+    set before [expr {[register_mean_ps $registers] - $target}]
+    while {[set delay_buffer [delay_buffer_driving $input]] != "NULL"} {
+      set chain_net [$input getNet]
+      $input disconnect
+      $input connect [[$delay_buffer findITerm A] getNet]
+      set after [expr {[register_mean_ps $registers] - $target}]
+      if {abs($after) >= abs($before)} {
+        $input disconnect
+        $input connect $chain_net
+        break
+      }
+      puts [format "partition clocks: [$inst getName] bypasses [$delay_buffer getName], %d registers %+.1f ps from the target, was %+.1f" \
+        [llength $registers] $after $before]
+      set before $after
+      if {[llength [$chain_net getITerms]] == 1} {
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $chain_net
+      }
+    }
+  }
+}
+
+proc connect_clock_input {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+}
+
+proc balance_partition_clocks {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set port_net [[$block findBTerm clk] getNet]
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+
+  # Own buffers on the old leaf nets
+  set partitions {}
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set iterm [$inst findITerm clk]
+    set old_net [$iterm getNet]
+    set levels {}
+    set net $old_net
+    while 1 {
+      lappend levels [$net getName]
+      if {$net == $port_net} break
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    lassign [$iterm getAvgXY] -> x y
+    lassign [outside_blocks $x $y] x y
+    set buffer [odb::dbInst_create $block $buffer_master partition_clock_buffer_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block partition_clock_$name]
+    $pin_net setSigType CLOCK
+    lappend old_nets [$old_net getName]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm Y] connect $pin_net
+    [$buffer findITerm A] connect $old_net
+    lappend partitions [list $name $buffer $levels $x $y [partition_register_latency [[$inst getMaster] getName]] [get_pins $name/clk]]
+  }
+
+  # Earliest arrival that every partition reaches
+  set earliest 0.0
+  foreach partition $partitions {
+    lassign $partition name buffer levels x y latency pin
+    set own ""
+    foreach level $levels {
+      connect_clock_input $buffer [$block findNet $level]
+      set arrival [expr {[pin_arrival_ps $pin] + $latency}]
+      if {$own == "" || $arrival < $own} {
+        set own $arrival
+      }
+    }
+    connect_clock_input $buffer [$block findNet [lindex $levels 0]]
+    puts [format "partition clocks: %s registers reach %.1f ps at SS at the earliest" $name $own]
+    set earliest [expr {max($earliest, $own)}]
+  }
+
+  # Top register chains
+  trim_chains_towards $earliest
+  estimate_parasitics -placement
+  set target [mean_clock_arrival clk SS]
+
+  foreach partition $partitions {
+    lassign $partition name buffer levels x y latency pin
+
+    # Tree level
+    set best ""
+    foreach level $levels {
+      set net [$block findNet $level]
+      if {$net == "NULL"} continue
+      connect_clock_input $buffer $net
+      set offset [expr {[pin_arrival_ps $pin] + $latency - $target}]
+      if {$best == "" || abs($offset) < abs([lindex $best 0])} {
+        set best [list $offset $net]
+      }
+    }
+    lassign $best offset net
+    connect_clock_input $buffer $net
+
+    # Delay buffers
+    set input [$buffer findITerm A]
+    set count 0
+    while {$offset < 0 && $count < 16} {
+      set delay [odb::dbInst_create $block $buffer_master partition_clock_delay_${name}_$count]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block partition_clock_delay_${name}_$count]
+      $delay_net setSigType CLOCK
+      set feed [$input getNet]
+      [$delay findITerm A] connect $feed
+      $input disconnect
+      $input connect $delay_net
+      [$delay findITerm Y] connect $delay_net
+      estimate_parasitics -placement
+      set after [expr {[pin_arrival_ps $pin] + $latency - $target}]
+      if {abs($after) >= abs($offset)} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        break
+      }
+      set offset $after
+      set input [$delay findITerm A]
+      incr count
+    }
+    puts [format "partition clocks: %s (register latency %.1f ps) fed from %s through %d delay buffers, %+.1f ps from the top's mean register arrival of %.1f ps at SS" \
+      $name $latency [$net getName] $count $offset $target]
+  }
+
+  # Branches left without loads
+  foreach name $old_nets {
+    set net [$block findNet $name]
+    if {$net != "NULL"} {
+      remove_empty_clock_branch $net
+    }
+  }
+  estimate_parasitics -placement
+}
+
 if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synthesis_default] eq ""} {
   rename clock_tree_synthesis clock_tree_synthesis_default
   proc clock_tree_synthesis {args} {
@@ -269,6 +497,7 @@ if {[info commands clock_tree_synthesis] ne "" && [info commands clock_tree_synt
     relocate_clock_buffers pclk 40
     bypass_far_buffers {clk pclk} 40
     trim_delay_chains
+    balance_partition_clocks
   }
 }
 

@@ -40,6 +40,7 @@ module roslyn_hfu (
   logic       core_reset;
   logic       core_ports_off;
   logic [2:0] core_reset_hold;
+  logic       core_reset_next;
   logic [3:0] bank_reset;
   logic       fold_reset;
 
@@ -61,10 +62,31 @@ module roslyn_hfu (
     end
   end
 
+  assign core_reset_next = core_force || core_reset_hold != 3'd0;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    core_reset <= core_force || core_reset_hold != 3'd0;
-    bank_reset <= {4{core_force || core_reset_hold != 3'd0}};
-    fold_reset <= core_force || core_reset_hold != 3'd0;
+    core_reset <= core_reset_next;
+  end
+
+  // PARTITION RESET STAGES
+  // Each partition gets its own reset register, kept through synthesis so that it is placed
+  // beside that partition's reset pin. Merged into one, the register drove all five partitions
+  // across the die.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_reset
+    logic stage;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage <= core_reset_next;
+    end
+
+    assign bank_reset[bank] = stage;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fold_reset <= core_reset_next;
   end
 
   // Ports stay forced through the registered reset, because a register may still load from the
