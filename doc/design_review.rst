@@ -98,7 +98,7 @@ T5    low       The inbound flit register keeps idle power within target     The
 Fourth review
 -------------
 
-The change that restored the outline (fold strip flit pins in bit order along its north edge, a 2.16 um north margin, 8.64 um west and east margins) and the reset register of each partition were reviewed in the same way. The reviewer assumed the stock ASAP7 track pitches (M5 0.048 um, M7 0.064 um).
+The change that restored the outline (fold strip flit pins in bit order along its north edge, a 2.16 um north margin, 8.64 um west and east margins) and the reset register of each partition were reviewed in the same way. The reviewer assumed the stock ASAP7 track pitches (M5 0.048 um, M7 0.064 um). The review saw the flit pins in one run of 161 um over the SRAMs. That run overflowed the fold's global route, and the pins were then split into two runs of 80 um on either side of the SRAMs. The split was not reviewed again.
 
 ====  ========  ===========================================================  ===========================================================  ==============================
 id    severity  failing case                                                 fix                                                          covered by

@@ -364,6 +364,19 @@ Each partition has one root clock gate at its clock entry. Its enable flip-flop 
 
 A partition output that pulses for one cycle returns to zero before the partition reports quiet, so no pulse is held by a stopped clock.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own trees with the OpenROAD tree builder, so a partition's registers stand behind its ``clk`` pin by the latency of its own tree. Each partition's final Liberty view records that latency as the earliest and latest register clock arrival of the routed partition (``min_clock_tree_path`` and ``max_clock_tree_path``), which the hand-off check compares with the routed database.
+
+The builder balances a partition pin against the mean of the view's largest rise and fall latency, about 60 ps more than the mean of the partition's registers, and it adds chains of delay buffers on both sides to do so. After the tree, the top therefore does the balance itself:
+
+- Each partition pin gets a buffer of its own beside the pin.
+- The top's register chains lose delay buffers, largest groups first, while their registers come nearer the earliest arrival that every partition can reach. The fold partition, with the deepest own tree, sets that arrival.
+- Each partition buffer is fed from the level of the tree above it where the partition's mean register arrival (pin arrival plus the midpoint of its rise clock tree paths) comes nearest the mean of the top's registers, with delay buffers in front while they bring it nearer.
+
+The port budgets count both sides of a boundary from the mean clock arrival of each level's own registers, and each level's sign-off times every one of its registers against that mean. A register that stands away from its own level's mean is therefore already timed on its own level. What neither level sees is the offset between the two means, and the flat timing check holds each outside register within 20 ps of the partition's mean. The 20 ps is the only part of the cycle that the budgets leave unassigned: a bank output keeps 180 ps for about 160 ps of scan flip-flop, inverter and port buffer, and every other boundary gives the whole 879 ps after uncertainty to one side or the other.
+
 Scan
 ~~~~
 
@@ -386,7 +399,7 @@ u_bank3    R180         east, lower row
 
 The vertical channel between the bank columns is 11.664 um wide and the two horizontal channels 10.8 um high, under the specification's 12 um. The core sits 1.08 um inside the die on every side. The top's own logic sits in the channels and margins. The west and east margins carry the spread and drain wiring, and the north margin holds the network registers in six rows between the die edge and the fold strip.
 
-The network registers fit that thin band because the fold strip's flit pins stand in bit order along the middle 161 um of its north edge, 0.576 um apart. Each ``flit_in`` bit stands beside the ``flit_out`` bit of the same index, and the valid and credit pins sit at the centre. Each noc pin is placed on the free M7 track nearest the strip pin that it feeds or is fed by, so every network register lies between its two pins and both of its wires run straight. Earlier builds left the strip's pins to the pin placer, which crowded 141 of them into 20 um over the SRAMs. The registers then needed an 8.64 um north margin, and the die was 6.4% over the sizing above. The spread mappers lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
+The network registers fit that thin band because the fold strip's flit pins stand in bit order along its north edge, 0.576 um apart, on either side of the SRAMs. The inbound flit and the credits that it returns take the 80 um west of the SRAMs, beside the receive SRAMs, and the outbound flit with its credits the 80 um east of them, beside the send SRAMs. Each noc pin is placed on the free M7 track nearest the strip pin that it feeds or is fed by, so every network register lies between its two pins and both of its wires run straight. Earlier builds left the strip's pins to the pin placer, which crowded 141 of them into 20 um over the SRAMs. The registers then needed an 8.64 um north margin, and the die was 6.4% over the sizing above. Spread in one run of 161 um over the SRAMs, the pins overflowed the fold's global route in the 6 um pin gaps between the SRAMs, where the flit wiring met the SRAMs' own. The spread mappers lie along the west end of the horizontal channels, and the crossbar links where the channels cross. Top signals use M1 to M7, and the fold partition's crossbar traffic runs down the vertical channel and over the banks on M7.
 
 A bank partition is 125.280 x 62.640 um at 52% utilisation, twice as wide as high so that the top comes out at 1.4:1. Its five SRAMs stand upright side by side along the edge away from the crossbar, each with a 6 um pin-access gap on its pin side (west in the R0 copy) and a 1 um halo. The pipeline fills the rest, between the SRAMs and the request pins. The fold strip is 262.224 x 47.520 um, as wide as the two bank columns and their channel, with its four SRAMs in the middle of the north edge under the network pins, the drain pins east and the crossbar pins south. Partitions route on M1 to M6.
 

@@ -26,41 +26,65 @@ set pin_sides {
 }
 
 # NETWORK PINS
-# The flit pins stand in bit order along the middle of the north edge, each
-# flit_in bit beside the flit_out bit of the same index, with the valid and
-# credit pins at the centre. The top's noc pins stand over them in the same
+# The flit pins stand in bit order along the north edge on either side of
+# the SRAMs, the inbound flit and the credits it returns to the west, where
+# the receive SRAMs are, and the outbound flit and its credits to the east,
+# beside the send SRAMs. The top's noc pins stand over them in the same
 # order, so each network register in the top's north margin sits between
 # its two pins. Left to the pin placer, 141 of them crowded into 20 um over
-# the SRAMs, and the top's registers needed an 8.64 um margin.
+# the SRAMs, and the top's registers needed an 8.64 um margin. Spread in
+# one run over the SRAMs, they overflowed global routing in the SRAMs' pin
+# gaps.
 set network_pin_pitch 0.576
 
-proc before_place_pins {} {
+proc place_pin_run {names first_x y} {
   global network_pin_pitch
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
   lassign [$grid getGridPatternX 0] origin count step
-  set names {}
-  for {set i 0} {$i < 68} {incr i} {
-    lappend names flit_in\[$i\] flit_out\[$i\]
+  set pitch [expr {round($network_pin_pitch * $dbu / double($step))}]
+  set track [expr {round(($first_x * $dbu - $origin) / double($step))}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list [expr {($origin + $track * $step) / double($dbu)}] $y] -pin_size {0.024 0.072}
+    incr track $pitch
   }
-  lappend names flit_in_valid flit_out_valid credit_out_valid credit_out_phase\[0\] credit_out_phase\[1\]
-  lappend names credit_in\[0\] credit_in\[1\] credit_in\[2\]
-  for {set i 68} {$i < 136} {incr i} {
-    lappend names flit_in\[$i\] flit_out\[$i\]
+}
+
+proc before_place_pins {} {
+  global sram_pin_gap network_pin_pitch
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set inbound {}
+  for {set i 0} {$i < 136} {incr i} {
+    lappend inbound flit_in\[$i\]
+  }
+  lappend inbound flit_in_valid credit_out_valid credit_out_phase\[0\] credit_out_phase\[1\]
+  set outbound {flit_out_valid credit_in\[0\] credit_in\[1\] credit_in\[2\]}
+  for {set i 0} {$i < 136} {incr i} {
+    lappend outbound flit_out\[$i\]
   }
 
-  set die [$block getDieArea]
-  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  set pitch [expr {round($network_pin_pitch * $dbu / double($step))}]
-  set first [expr {round(($centre - $origin) / double($step)) - $pitch * [llength $names] / 2}]
-  set y [expr {[$die yMax] / double($dbu) - 0.036}]
-  foreach name $names {
-    set x [expr {($origin + $first * $step) / double($dbu)}]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.072}
-    incr first $pitch
+  # SRAM group
+  set west ""
+  set east ""
+  foreach inst [$block getInsts] {
+    if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {$west == "" || [$box xMin] < $west} {
+      set west [$box xMin]
+    }
+    if {$east == "" || [$box xMax] > $east} {
+      set east [$box xMax]
+    }
   }
-  puts "network pins: [llength $names] placed in bit order"
+
+  set y [expr {[[$block getDieArea] yMax] / double($dbu) - 0.036}]
+  set run [expr {$network_pin_pitch * [llength $inbound]}]
+  place_pin_run $inbound [expr {$west / double($dbu) - $sram_pin_gap - 1.0 - $run}] $y
+  place_pin_run $outbound [expr {$east / double($dbu) + 1.0}] $y
+  puts "network pins: [llength $inbound] west and [llength $outbound] east of the SRAMs, in bit order"
 }
 
 set max_routing_layer M6
