@@ -373,7 +373,7 @@ The builder balances a partition pin against the mean of the view's largest rise
 
 - Each partition pin gets a buffer of its own beside the pin.
 - The top's register chains lose delay buffers, largest groups first, while their registers come nearer the earliest arrival that every partition can reach. The fold partition, with the deepest own tree, sets that arrival.
-- Each partition buffer is fed from the level of the tree above it where the partition's mean register arrival (pin arrival plus the midpoint of its rise clock tree paths) comes nearest the mean of the top's registers, with delay buffers in front while they bring it nearer.
+- Each partition buffer is fed from the level of the tree above it, or from another net of the ungated tree driven within 60 um of it, where the partition's mean register arrival (pin arrival plus the midpoint of its rise clock tree paths) comes nearest the mean of the top's registers, with delay buffers in front while they bring it nearer.
 
 The port budgets count both sides of a boundary from the mean clock arrival of each level's own registers, and each level's sign-off times every one of its registers against that mean. A register that stands away from its own level's mean is therefore already timed on its own level. What neither level sees is the offset between the two means, and the flat timing check holds each outside register within 20 ps of the partition's mean. The 20 ps is the only part of the cycle that the budgets leave unassigned: a bank output keeps 180 ps for about 160 ps of scan flip-flop, inverter and port buffer, and every other boundary gives the whole 879 ps after uncertainty to one side or the other.
 

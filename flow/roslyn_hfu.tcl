@@ -363,6 +363,34 @@ proc trim_chains_towards {target} {
   }
 }
 
+# Only buffers between the clk port and the net, so no gated branch.
+proc buffered_from_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+proc nearby_clock_nets {x y reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set names {}
+  dict for {net found} [clock_tree_nets clk] {
+    if {[string match partition_clock_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach && [buffered_from_port $net]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 proc connect_clock_input {buffer net} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
@@ -434,8 +462,14 @@ proc balance_partition_clocks {} {
     lassign $partition name buffer levels x y latency pin
 
     # Tree level
+    # The trim can remove the nets that the partition's branch passed
+    # through, so the tree's nets driven within 60 um of the partition
+    # buffer are tried as well. On the twelfth pass's first top only two
+    # levels of the fold's branch were left, both near the clk port, and
+    # the fold's registers stood 82.5 ps after the top's.
     set best ""
-    foreach level $levels {
+    set candidates [concat $levels [nearby_clock_nets $x $y 60]]
+    foreach level [lsort -unique $candidates] {
       set net [$block findNet $level]
       if {$net == "NULL"} continue
       connect_clock_input $buffer $net

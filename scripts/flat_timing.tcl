@@ -456,6 +456,31 @@ foreach instance $instances {
   }
 }
 
+# PORT REFERENCE
+# The top's SDC counts its port delays from the mean over every register that
+# it sees. Flat, that mean takes in the partitions' registers, while the top's
+# own run sees only its own, which is the reference the hand-off states.
+set own_registers {}
+foreach register [dict keys $arrival] {
+  set inside 0
+  foreach instance $instances {
+    if {[string match $instance/* $register]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    lappend own_registers $register
+  }
+}
+if {![llength $own_registers]} {
+  fail "no flip-flops of the top's own on clk"
+}
+lassign [arrival_figures $own_registers] count min max top_mean
+lassign [arrival_figures [dict keys $arrival]] all_count min max all_mean
+say [format "Mean clock arrival at %s, mode %s: the top's own %d registers %.1f ps, all %d registers %.1f ps" $corner $mode $count $top_mean $all_count $all_mean]
+say ""
+
 say "Clock arrival at the port registers at $corner, mode $mode (ps from the clk port)"
 say [format "%-8s %-7s %-7s %9s %8s %8s %8s" copy pins side registers min max mean]
 set reference {}
