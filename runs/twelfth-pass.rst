@@ -91,7 +91,7 @@ final                              +3.0            +13.5           -4.1
 
 The ECO stage read the port registers at most 37.4 ps from the mean at SS and FF (limit 45.5 ps). It left one hold endpoint at -4.1 ps at FF. SLVT is 7.3% of the top's 20,075 cells and 13.1% of the fold's 45,581.
 
-In this build the partition balance reported every bank within 13 ps of the top's mean (558.7 ps at SS), and the fold 82.5 ps after it. Only two levels of the fold's old branch, both near the clk port, were left after the trim. The balance now also tries the ungated tree's nets driven within 60 um of each partition buffer (commit f9a48cb). A trial of that change on this build's placed top was still running when this record was written.
+In this build the partition balance reported every bank within 13 ps of the top's mean (558.7 ps at SS), and the fold 82.5 ps after it. Only two levels of the fold's old branch, both near the clk port, were left after the trim. The balance now also tries the ungated tree's nets driven within 60 um of each partition buffer (commit f9a48cb). A trial of that change ran the tree stage again on this build's placed top, in a separate checkout. Every partition came within 5.3 ps of the top's mean of 558.7 ps at SS, on the tree's wire estimate. Banks 1 to 3 were now fed from delay-chain nets of the tree instead of from near the clk port, and the fold from ``clknet_0_clk``, -1.6 ps from the mean. That trial was not routed, so whether the balance survives routing is not known.
 
 Flat timing
 -----------
