@@ -41,10 +41,10 @@ reset                    ports
 ``rst_n`` alone          ``spread_ready``, ``noc_out_valid``, ``noc_in_credit_valid`` and
                          ``drain_valid`` go low. Inbound flits and credits are dropped, the fold
                          is aborted, and APB accesses to ``CONTROL``, ``STATUS`` and the
-                         counters return PSLVERR. The ports stay in this state while the banks
-                         clear, for 128 cycles after the release. ``spread_ready`` then rises,
-                         and a point offered in that cycle is accepted. The APB registers keep
-                         their values.
+                         counters return PSLVERR. The ports stay in this state, while the banks
+                         clear, until the 138th rising ``clk`` edge after ``rst_n`` rises.
+                         ``spread_ready`` then rises, and a point offered in that cycle is
+                         accepted. The APB registers keep their values.
 ``presetn`` alone        ``pready``, ``pslverr`` and ``prdata`` go low, and the APB registers
                          return to their reset values. The core ports are not affected, and a
                          fold in progress completes with its captured descriptors.
@@ -113,7 +113,7 @@ abstract check                     ``check.txt``, ``check/``           ``make ha
 layout picture                     ``roslyn_hfu.png``                  ``make picture``
 =================================  ==================================  ========================
 
-LEVEL is ``hfu_bank``, ``hfu_fold`` or ``roslyn_hfu``, and PARTITION one of the first two. The netlists leave out taps and fillers. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. Timing across the levels reads the level netlists and each partition's SPEF under its instances (``read_spef -path u_bank0``), as ``scripts/flat_timing.sh`` does. The names of the flat netlist do not match the SPEF files.
+LEVEL is ``hfu_bank``, ``hfu_fold`` or ``roslyn_hfu``, and PARTITION one of the first two. The netlists leave out taps and fillers. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. Timing across the levels reads the level netlists and each partition's SPEF under its instances (``read_spef -path u_bank0``), as ``scripts/flat_timing.sh`` does. The names of the flat netlist do not match the SPEF files. Setup and hold at SS and FF on paths through the SRAMs are estimates, in sign-off and with these views, because the platform has a single typical Liberty view of the SRAMs, which the flow and sign-off use at every corner with cell delays derated by 10% each way.
 
 The unit has no Liberty abstract in the hand-off. The top's final stage writes one, but its ``min_clock_tree_path`` for ``clk`` is the arrival at ``u_fold/clk`` (181.8 ps at SS) without the fold's own tree, where the earliest register stands at 480.6 ps.
 

@@ -41,7 +41,7 @@ scan_in                           in   8      south   scan chain inputs
 scan_out                          out  8      south   scan chain outputs
 ================================  ===  =====  ======  ================================================
 
-Every output is driven from a flip-flop. ``spread_ready`` and ``drain_valid`` can be high without a partner, and a transfer happens in each cycle in which valid and ready are both high. Spread valid and value may change in any cycle, and an offered point may be withdrawn.
+Every output is driven from a flip-flop. ``spread_ready`` and ``drain_valid`` can be high without a partner, and a transfer happens in each cycle in which valid and ready are both high. Spread valid and value may change in any cycle, and an offered point may be withdrawn. Once ``drain_valid`` is high, it, ``drain_addr`` and ``drain_data`` hold until the beat is accepted or the core enters reset.
 
 Network flits and credits have no ready. A flit is sent only with a credit, so the receiver always has a slot. ``noc_in_valid`` and ``noc_out_credit_valid`` carry at most one flit and one credit a cycle.
 
@@ -68,17 +68,25 @@ condition                      ports
 =============================  ===========================================================================
 core in reset                  ``spread_ready``, ``noc_out_valid``, ``noc_in_credit_valid`` and
                                ``drain_valid`` low. Inbound flits and credits are dropped.
-banks clearing after reset     as in reset, for 128 cycles after ``rst_n`` is released and synchronised
+banks clearing after reset     as in reset, until the 138th rising ``clk`` edge after ``rst_n`` rises
 fold busy                      ``spread_ready`` low from the start until done
 APB in reset                   ``pready``, ``pslverr`` and ``prdata`` low
 =============================  ===========================================================================
 
-``rst_n`` and ``presetn`` may be asserted at any time, independently. They are synchronised before use, so the ports follow two or three clock edges later and change only on their clock. After ``rst_n`` is released, ``spread_ready`` rises once the banks are clear, and the first point offered in that cycle is accepted.
+``rst_n`` and ``presetn`` may be asserted at any time, independently. Each reset must stay low for at least two cycles of its own clock. A shorter pulse may be ignored. Both are synchronised before use, so the ports follow two or three clock edges later and change only on their clock. After ``rst_n`` is released, ``spread_ready`` rises once the banks are clear, and the first point offered in that cycle is accepted. The 138 cycles are the two-stage synchroniser, the four-cycle reset hold, the 128-cycle bank clear and the ready registers.
 
 Registers
 ---------
 
-The APB slave has no wait states (``pready`` is high in the access phase). A transfer is decided in its first selected cycle, normally the setup phase. An access whose setup phase fell while the APB side was in reset is decided in its access phase and completes one cycle later. Addresses are byte addresses of 32-bit registers, and an unaligned address is unmapped. An access to an unmapped address, a write to a read-only register, a write of a descriptor while busy or before the first status snapshot after reset, a start while busy and an access to core state while the core is in reset or clearing its banks all complete with PSLVERR and change nothing. Reads of write-only bits return zero.
+The APB slave has no wait states (``pready`` is high in the access phase). A transfer is decided in its first selected cycle, normally the setup phase. An access whose setup phase fell while the APB side was in reset is decided in its access phase and completes one cycle later. Addresses are byte addresses of 32-bit registers, and an unaligned address is unmapped. These accesses complete with PSLVERR and change nothing:
+
+- an access to an unmapped address
+- a write to a read-only register
+- a write of a descriptor while busy, or after either reset until the first status snapshot (writes while the core is in reset are taken)
+- a start while busy
+- an access to core state while the core is in reset or clearing its banks, or before the first status snapshot after either reset
+
+Reads of write-only bits return zero. Bits outside the fields read as zero and are ignored on write.
 
 Core state is ``CONTROL``, ``STATUS`` and the counters. The descriptors belong to the APB clock domain and can be read at any time.
 
@@ -98,7 +106,7 @@ address     name             type  fields
 0x10C+16n   DESCn_LOOP_X     RW    as LOOP_Z
 ==========  ===============  ====  ===============================================================
 
-Descriptors n = 0 to 5 are send x, receive x, send y, receive y, send z and receive z. Their reset values are in the specification. Counters saturate at their top value and are cleared by ``CONTROL.CLEAR`` and by a core reset. ``CONTROL.CLEAR`` also clears ``STATUS.SATURATED``. ``CONTROL.EPOCH`` reads back the last epoch written. ``STATUS.DONE`` rises when a fold ends and falls at the next start. ``STATUS.BUSY`` is high from a start write until the fold ends, as seen from the APB side.
+Descriptors n = 0 to 5 are send x, receive x, send y, receive y, send z and receive z. Their reset values are in the specification. Counters saturate at their top value and are cleared by ``CONTROL.CLEAR`` and by a core reset. ``READ_LATENCY`` is cleared at each start and by a core reset, not by ``CONTROL.CLEAR``. ``CONTROL.CLEAR`` also clears ``STATUS.SATURATED``. ``CONTROL.EPOCH`` reads back the last epoch written. ``STATUS.DONE`` rises when a fold ends and falls at the next start. ``STATUS.BUSY`` is high from a start write until the fold ends, as seen from the APB side.
 
 ``CONTROL`` writes cross to the core through one handshake. A second ``CONTROL`` write before the first has reached the core completes with PSLVERR. A write with both START and CLEAR set does both.
 
@@ -113,7 +121,7 @@ case                                                    outcome
 two spread points to one word in one cycle              both added, in an order that is not fixed
 two points of one stream to one word                    added in stream order
 spread point and fold on one word                       cannot meet: spread is stopped and drained before the fold starts
-word whose halves belong to different walks            each request adds to and clears only its own half
+word whose halves belong to different walks             each request adds to and clears only its own half
 accumulate and send read of a later phase on one word   the accumulate is written first (barrier)
 accumulates of two phases on one word                   added in phase order
 back-to-back operations on one word                     each sees the previous result (forwarding), one a cycle

@@ -124,7 +124,7 @@ bits       field
 135        zero
 =========  ========================================================
 
-Every flit of a phase carries four points except possibly the last. Unused point fields are zero. A flit whose parity does not match is counted in ``PARITY_ERRORS`` and used as received.
+Every flit of a phase carries four points except possibly the last. Unused point fields are zero. A flit whose parity does not match is counted in ``PARITY_ERRORS`` and used as received. Parity is checked on every flit that passes the busy and epoch filter, phase 3 included. A dropped flit is not checked.
 
 Credits
 ~~~~~~~
@@ -140,7 +140,7 @@ Inbound flits are accepted only while the unit is busy and only with the current
 Barrier and phase order
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The receiver places a flit by its phase field and checks its parity. The point count and last-flit fields are not needed on receive, because the receive walk marks the end of each phase. A flit or credit with phase field 3 is ignored.
+The receiver places a flit by its phase field and checks its parity. The point count and last-flit fields are not needed on receive, because the receive walk marks the end of each phase. A flit with phase field 3 is not placed, and is counted in ``FLIT_DROPS`` only when it arrives while idle or with the other epoch. A credit with phase field 3 is ignored.
 
 Inbound flits are accumulated strictly in phase order. The phase p barrier passes when every phase p flit has been received and read from its slot, and every phase p accumulate has been issued and written back into its bank. The quiet flags alone are not enough, because received flits can still wait in their slots. Phase p+1 send reads start only after it, because the phase p+1 slab contains points that phase p fills. Phase p+1 accumulates also wait for it, and stay in the inbound slots until then. Holding them keeps the accumulate source quiet at the end of each phase, so the barrier cannot be postponed by the next phase's traffic when a neighbour runs ahead.
 
@@ -156,14 +156,14 @@ Fused drain
 
 An inside point is final after its last receive: phase z if z < 3, else phase y if y < 3, else phase x if x < 3. Its accumulate is issued as accumulate, return and clear, and the returned sum goes straight to the drain packer, so the drain needs no second pass over the banks. Because the clear happens before ``drain_ready`` is known, a final accumulate is issued only with a reserved place for its sums. That place is its entry in the accumulate reorder buffer, taken at issue and freed only when the drain packer has taken the sums. Accumulates without final points do not wait for the drain.
 
-A drain beat is eight points along z (z 0..7 or 8..15) at one (x, y), with ``drain_addr = {x[3:0], y[3:0], z[3:0]}`` of its first point. Grid memory adds each beat into its words, so the points of a beat that are not final in that phase are sent as zero. A beat is sent for every (x, y, z half) with at least one final point in the phase, in the walk order of its first final point. Phases x, y and z send 78, 96 and 256 beats with the reset descriptors.
+A drain beat is eight points along z (z 0..7 or 8..15) at one (x, y), with ``drain_addr = {x[3:0], y[3:0], z[3:0]}`` of its first point. Grid memory adds each beat into its words, so the points of a beat that are not final in that phase are sent as zero. A beat is sent for each run of final points, in walk order, that share an (x, y, z half). With the reset descriptors each (x, y, z half) is one run, so phases x, y and z send 78, 96 and 256 beats.
 
 After a fold every shell word is zero again, because send reads and final accumulates clear their halves.
 
 Start and done
 ~~~~~~~~~~~~~~
 
-A write of ``CONTROL.START`` starts a fold with the epoch written with it. The top lowers ``spread_ready``, captures the six descriptors into the core clock domain, and waits until every spread input register, mapper, link, queue and bank pipeline has been quiet for four consecutive cycles. Otherwise a queued spread point could land after the send read that clears its word. The wait is at most 4 x QUEUE_DEPTH + 8 cycles. The fold partition then starts, and ``spread_ready`` stays low until done. Done is when every flit of the three phases has left, every inbound flit has been accumulated and every drain beat has been accepted. A start while busy is refused with PSLVERR. Software writes the opposite epoch at each start, the same on every node.
+A write of ``CONTROL.START`` starts a fold with the epoch written with it. The top lowers ``spread_ready``, captures the six descriptors into the core clock domain, and waits until every spread input register, mapper, link, queue and bank pipeline has been quiet for four consecutive cycles. Otherwise a queued spread point could land after the send read that clears its word. The fold starts at most 4 x QUEUE_DEPTH + 18 cycles after the START reaches the core (74 cycles at depth 14, 34 at depth 4). The bound is reached when the queues of one bank are full from all four streams, because each stream can hold QUEUE_DEPTH + 3 points for one bank (its input register, skid entry and mapper register, and the link and queue under its credits) and the bank pipeline, the registered quiet flags and the four quiet cycles add six cycles. After the wait the fold partition starts, and ``spread_ready`` stays low until done. Done is when every flit of the three phases has left, every inbound flit has been accumulated and every drain beat has been accepted. A start while busy is refused with PSLVERR. Software writes the opposite epoch at each start, the same on every node.
 
 Bank partition
 --------------
@@ -324,7 +324,7 @@ z      768          256       192    256     768     269 (bank 0)
 
 Four banks give four word operations a cycle, and each request costs one or two of them. Operation counts include send reads and accumulates. Because the barriers separate the phases, the fold is bounded by the busiest bank of each phase, 793 operations in all.
 
-The model's cycle estimate assumes identical nodes that start together, 24 cycles of network each way, a 7-cycle read latency, one operation a cycle in each bank shared round robin between the two fold sources, and ``drain_ready`` always high. The phases then take 328, 293 and 312 cycles, each about 40 to 56 cycles longer than its busiest bank's count (write-back of the last accumulates, the barrier, read latency and the network). The last accumulate is written 931 cycles after the start and the last drain beat leaves at 935. The start adds the APB write, about 26 core cycles through the synchroniser, overlapped with the wait for quiet banks (at most 4 x QUEUE_DEPTH + 8 = 40 cycles at depth 8). We expect 975 cycles from the last spread point to the last drain beat, against the specification's 1,200. The 225 cycles left are the margin for start skew between nodes and for drain stalls.
+The model's cycle estimate assumes identical nodes that start together, 24 cycles of network each way, a 7-cycle read latency, one operation a cycle in each bank shared round robin between the two fold sources, and ``drain_ready`` always high. The phases then take 328, 293 and 312 cycles, each about 40 to 56 cycles longer than its busiest bank's count (write-back of the last accumulates, the barrier, read latency and the network). The last accumulate is written 931 cycles after the start and the last drain beat leaves at 935. The start adds the APB write, about 26 core cycles through the synchroniser, overlapped with the wait for quiet banks (at most 74 cycles at depth 14). We expect up to 1,009 cycles from the last spread point to the last drain beat, against the specification's 1,200. The 191 cycles left are the margin for start skew between nodes and for drain stalls.
 
 Clocks and resets
 -----------------

@@ -17,6 +17,8 @@ The design is not signed off at this commit. The twelfth pass (runs/twelfth-pass
 - Flat timing: fails, and worse than in the eleventh pass: setup -88.7 ps at SS, hold -42.0 ps at FF. The reset paths are gone from the worst. The partition clock balance placed banks 1 to 3 on the tree's wire estimate, and as routed their registers stand about 100 ps before the top's. See signoff/pending and runs/twelfth-pass.rst.
 - Open: the top's sign-off on the new build, the fold's clock slew miss, and one `make signoff` from a clean checkout into an empty build folder, which has not been run as one command.
 
+Setup, hold and skew figures at SS and FF, in the list above and where the targets table marks them, are estimates for paths through the SRAMs, because the platform has a single typical Liberty view of the SRAMs, which the flow and sign-off use at every corner with cell delays derated by 10% each way.
+
 signoff/pending lists every miss of the last sign-off run of each level with its cause, and the project's own checks that miss, under keys without a colon.
 
 The RTL is frozen at commit f678f1d, which made the last changes that the first full pass called for. Later RTL changes need a reason from a report, a review or a failing test. The changes since the first freeze (commit 3c80511) are these.
@@ -37,12 +39,12 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
 | bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` on the RTL, and sign-off's gate simulation of the workload on each level's synthesised and final netlists (twelfth pass for the fold) |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (eleventh pass sign-off); fold: setup +7.2 ps, FF hold +4.8 ps (twelfth pass sign-off); top: setup +3.0 ps, FF hold -4.1 ps (twelfth pass, flow's final stage, not signed off) | signoff, runs/twelfth-pass.rst |
-| setup and hold, flat across both levels | setup -88.7 ps at SS, hold -25.9 ps at SS and -42.0 ps at FF in mode func, hold -5.4 ps at FF in mode shift (twelfth pass, top's flow netlist; pending) | scripts/flat_timing.sh, runs/twelfth-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (eleventh pass sign-off); fold: setup +7.2 ps, FF hold +4.8 ps (twelfth pass sign-off); top: setup +3.0 ps, FF hold -4.1 ps (twelfth pass, flow's final stage, not signed off); estimates through the SRAMs | signoff, runs/twelfth-pass.rst |
+| setup and hold, flat across both levels | setup -88.7 ps at SS, hold -25.9 ps at SS and -42.0 ps at FF in mode func, hold -5.4 ps at FF in mode shift (twelfth pass, top's flow netlist; pending); estimates through the SRAMs | scripts/flat_timing.sh, runs/twelfth-pass.rst |
 | SLVT at most 25% of cells | bank 3.4% (eleventh pass), fold 13.1%, top 7.3% (twelfth pass), final | scripts/vt_share.tcl |
 | idle standard-cell power at most 15% of full load | 12.04% (4.14 of 34.35 mW at TT), eleventh pass; not measured on the twelfth pass's netlists | scripts/idle_power.sh (every level from its sign-off netlist and TT parasitics), runs/eleventh-pass.rst |
 | static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31% (eleventh pass), fold 0.36% (twelfth pass); top 1.98% on the eleventh pass's die, not measured on the new one | signoff on each level |
-| clock skew at port registers | bank 29.8 ps (eleventh pass), fold 43.3 ps (twelfth pass sign-off), top 37.4 ps (twelfth pass ECO stage, not signed off), limit 45.5 ps at FF; at the partition boundaries up to 156.2 ps at SS and 108.0 ps at FF from each partition's mean (limit 20 ps, pending) | signoff, scripts/flat_timing.sh, runs/twelfth-pass.rst |
+| clock skew at port registers | bank 29.8 ps (eleventh pass), fold 43.3 ps (twelfth pass sign-off), top 37.4 ps (twelfth pass ECO stage, not signed off), limit 45.5 ps at FF; at the partition boundaries up to 156.2 ps at SS and 108.0 ps at FF from each partition's mean (limit 20 ps, pending); estimates through the SRAMs | signoff, scripts/flat_timing.sh, runs/twelfth-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 281.664 x 200.880 um die (56,581 um2, 1.40:1), 279.504 x 198.720 um core; each partition at 52%, the unit at 42% | the top's floorplan log, runs/twelfth-pass.rst |
 | coverage at least 90% of lines and branches | 99.2% lines, 98.1% branches (twelfth pass) | signoff coverage, top bench |
