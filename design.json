@@ -77,10 +77,11 @@
    "+test=apb_reset",
    "+test=saturation",
    "+test=errors",
-   "+test=drain_stall",
+   "+test=drain_stall,drain_hold",
    "+test=skew",
    "+test=two_folds",
-   "+test=descriptors"
+   "+test=descriptors",
+   "+test=command_race"
   ]
  },
  "spec": "doc/plan.rst",

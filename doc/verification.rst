@@ -1,7 +1,7 @@
 Roslyn-HFU verification
 =======================
 
-The top-level testbench ``roslyn_hfu_tb`` checks ``roslyn_hfu`` at its ports against a reference written from the Roslyn-HFU specification and the Roslyn-HFU interface. Only the link_race run looks inside the design (see Link race below), so it is built on the RTL alone, outside the sign-off bench. Every run builds the same bench and picks its content with ``+test=NAME``. The seed is ``+seed=N`` (1 when absent) and the core clock period is ``+period_ns`` (0.909 ns when absent). ``pclk`` always runs at 10 ns, offset from ``clk`` so that the two rarely share an edge.
+The top-level testbench ``roslyn_hfu_tb`` checks ``roslyn_hfu`` at its ports against a reference written from the Roslyn-HFU specification and the Roslyn-HFU interface. Only the link_race run looks inside the design (see Link race below), so it is built on the RTL alone, outside the sign-off bench. Every run builds the same bench and picks its content with ``+test=NAME``. A run may name several tests separated by commas, which run in turn, so that the sign-off bench stays within twelve runs (``+test=drain_stall,drain_hold``). The seed is ``+seed=N`` (1 when absent) and the core clock period is ``+period_ns`` (0.909 ns when absent). ``pclk`` runs at 10 ns, offset from ``clk`` so that the two rarely share an edge. The command_race run lengthens single low phases of ``pclk`` to move its edges against ``clk``.
 
 Testbench
 ---------
@@ -31,7 +31,7 @@ The bench also keeps the node's own view of the credit protocol. Every outbound 
 Drain and APB
 ~~~~~~~~~~~~~
 
-The grid-memory model accepts beats with ``drain_ready`` stalls where a run asks for them, checks each beat against the expected sequence and adds it into a 4,096-word grid. The grid is compared with the reference after every fold. The APB driver runs in its own process on ``pclk`` and changes its outputs 1 ns after the edge. Normally it leaves one idle cycle between transfers. A chained transfer starts its setup phase in the cycle right after the access phase of the one before, which is the only way to reach the core crossing while a ``CONTROL`` command is still in flight.
+The grid-memory model accepts beats with ``drain_ready`` stalls where a run asks for them, checks each beat against the expected sequence and adds it into a 4,096-word grid. The grid is compared with the reference after every fold. The APB driver runs in its own process on ``pclk`` and changes its outputs 1 ns after the edge. Normally it leaves one idle cycle between transfers. A chained transfer starts its setup phase in the cycle right after the access phase of the one before, which is the only way to reach the core crossing while a ``CONTROL`` command is still in flight. The driver records the ``pclk`` cycle in which each transfer is decided.
 
 After every completed fold the bench reads ``READ_LATENCY``. A bank that the phase x send walk reads must show 7, a bank that no send walk reads must show 0, and a bank first read in a later phase must show a nonzero value, because its first read can meet accumulates at the barrier.
 
@@ -43,8 +43,8 @@ These checks run in every test:
 - From the third ``clk`` edge after ``rst_n`` falls until it rises, ``spread_ready``, ``noc_out_valid``, ``noc_in_credit_valid`` and ``drain_valid`` must be low. ``spread_ready`` must stay low for 128 cycles after the release.
 - From the third ``pclk`` edge after ``presetn`` falls, ``pready``, ``pslverr`` and ``prdata`` must be low.
 - Those valid and ready outputs may change only at a ``clk`` edge, and the APB outputs only at a ``pclk`` edge. With ``test_mode`` high a change at the instant of an ``rst_n`` or ``presetn`` edge is allowed too, because the resets then bypass their synchronisers.
-- ``spread_ready`` must be low from 16 cycles after the start write until the node has sent its last flit and taken its last beat, and ``drain_valid`` must be low with no fold running.
-- A watchdog ends the run after 30,000 cycles or 200 us.
+- ``spread_ready`` must be low from 16 cycles after the start write until the node has sent its last flit and taken its last beat, and ``drain_valid`` must be low with no fold running. A ``spread_ready`` violation is reported at the first cycle of each stretch.
+- A watchdog ends the run after 30,000 cycles or 200 us (400,000 cycles or 400 us in command_race).
 
 Runs
 ----
@@ -97,6 +97,12 @@ errors          Chained transfers after a ``CONTROL.CLEAR``: a second           
                 unmapped addresses and read-only writes.
 drain_stall     ``drain_ready`` low for 150 and 120 cycles in mid fold, and 20%   fused drain                 D9
                 random stalls. Sums exact.
+drain_hold      The last beat of a fold, then the last two and the last three,    start and done, fused
+                offered with ``drain_ready`` low for 300 cycles. Meanwhile        drain
+                ``spread_ready`` must stay low, every STATUS read must show BUSY
+                1 and DONE 0, and a START must get PSLVERR and leave EPOCH
+                unchanged. Then the fold completes with exact sums and STATUS
+                shows DONE. Runs after drain_stall in the same sign-off run.
 skew            An early ``-y`` neighbour (60 cycles) and an early ``+x``         credits, barrier, slot      D1, D5
                 neighbour whose credits arrive while idle (300 cycles): at most   reuse
                 1,200 cycles and phase y sends within 40 cycles of the last
@@ -113,6 +119,13 @@ descriptors     Reset value of every register, then phase x walks with y        
                 six folds with small walks (below), four of them with every       STALLS
                 phase y request in one bank, the reset walks written back, and
                 a last fold.
+command_race    After a fold, a CLEAR decided in ``pclk`` cycle n and a START in  APB and core, start and
+                n + k, for k from 2 to 30, and the same with START first (see     done, where requests meet
+                Command race below). A refused command is retried. From the
+                taken START until the last beat, STATUS must show BUSY 1 and
+                DONE 0, and a second START and a descriptor write must get
+                PSLVERR. Every trial is one fold with exact sums. Prints the
+                longest CONTROL refusal.
 link_race       A fold (epoch 1), then an APB reset whose reset link request      resets, APB and core        S1
                 resolves one ``clk`` edge late in the core, so the cleared        handshakes, reset link
                 command toggle arrives a cycle ahead of the request. The core
@@ -166,6 +179,15 @@ The read source cannot fill its queue at QUEUE_DEPTH 14. The fold partition hold
 
 Four further cases come from the reviews of the plan. Credits granted by a neighbour that starts first are covered by skew and two_folds. Handshake toggles at power-up and after either reset are covered by apb_reset and core_reset, where any credit granted without a start write fails the run. The early ``-y`` neighbour is the first fold of skew. A core reset in mid drain is in core_reset, under the edge and reset monitors.
 
+Command race
+~~~~~~~~~~~~
+
+A ``CONTROL`` write takes two ``pclk`` cycles, so the second command is decided at least two cycles after the first. Each trial spreads 200 points, puts the ``pclk`` edge at a chosen fraction of the ``clk`` period by lengthening one low phase, and plans its transfers by the ``pclk`` cycle in which each is decided. Transfers two cycles apart are chained, and later ones are posted in the cycle before their setup phase. The plan after the second command is one of six patterns: STATUS reads at every second cycle from an even or an odd offset, further STARTs (CLEARs with START first) every second cycle from an even or an odd offset with a ``DESC5_LOOP_X`` write after them, or one START at the fourth or fifth cycle between reads. With START first the cycles between the two commands carry the same accesses. The plan's descriptor writes carry the value that the register holds, because one may be decided before the START is taken, when it is allowed. In mid fold the run reads STATUS every third cycle and writes a new ``DESC5_LOOP_X`` value and a START, which must both be refused.
+
+For k up to 6 every pattern runs twice, with the ``pclk`` edge in each half of the ``clk`` period, and beyond that the patterns take turns, 168 folds in all. On the current RTL the faults appear only at k = 3 and only for some edge positions, which is why the patterns repeat there.
+
+The run ends with ``longest CONTROL refusal after a command: N pclk cycles``. N is the largest count from the first command's decision to the decision of the first accepted second command, over the trials in which a refused attempt was retried within three cycles, so it is exact to two cycles.
+
 Link race
 ~~~~~~~~~
 
@@ -194,7 +216,7 @@ figure                                   run           definition
 Results
 -------
 
-All eleven sign-off runs and read_queue pass on the current RTL with seeds 1, 2 and 3. Together they take about 2 s of simulation on one core, and the descriptors run is the longest at 19,452 cycles. The Verilator build takes about 47 s with four jobs. ``signoff run signoff/roslyn_hfu.toml --only design,bench,coverage`` passes, with 99.4% of lines and 98.0% of branches covered.
+The eleven earlier sign-off runs and read_queue pass on the current RTL with seeds 1, 2 and 3, and take about 2 s of simulation on one core together. drain_hold fails on the current RTL with every seed, and so does command_race (see Faults below). command_race takes about 5 s and 259,000 cycles, the longest run, and drain_hold about 0.2 s and 5,500 cycles, so the twelve sign-off runs take about 7 s together. The Verilator build takes about 50 s with four jobs. Before drain_hold and command_race were added, ``signoff run signoff/roslyn_hfu.toml --only design,bench,coverage`` passed, with 99.4% of lines and 98.0% of branches covered. Its bench check now fails on those two runs.
 
 ==========================  ========
 figure                      seed 1
@@ -207,6 +229,31 @@ read_latency_max            7
 ==========================  ========
 
 The skew run reports 963 cycles from the start write to the last beat with the early neighbours, phase y sends 35 cycles after the last phase x flit, and 1,304 cycles with the late ``-x`` neighbour.
+
+Faults
+~~~~~~
+
+With the last beat or the last two beats held, the current RTL raises ``spread_ready`` 4 or 5 cycles after ``drain_ready`` falls, reads STATUS as done and takes a START, whose fold then grants credits that no neighbour expects. The run resets the core after such a START so that the next case starts clean. With three beats held the case passes. Seed 1 gives:
+
+.. code-block:: text
+
+   ERROR at cycle 1633 (1483.9 ns): last beat held: spread_ready 1111 4 cycles after drain_ready fell
+   ERROR at cycle 1633 (1483.9 ns): last beat held: STATUS read 0000000a in 4 of 6 reads, expected BUSY 1 and DONE 0
+   ERROR at cycle 1633 (1483.9 ns): last beat held: START completed without PSLVERR
+   ERROR at cycle 3250 (2953.8 ns): last 2 beats held: spread_ready 1111 5 cycles after drain_ready fell
+   ERROR at cycle 3250 (2953.8 ns): last 2 beats held: STATUS read 0000000a in 4 of 6 reads, expected BUSY 1 and DONE 0
+   ERROR at cycle 3250 (2953.8 ns): last 2 beats held: START completed without PSLVERR
+
+command_race fails only at k = 3, in 10 of its 24 trials there, with the same lines for seeds 1 to 3. A second START 3 to 5 cycles after the taken one completes without PSLVERR and has no effect, STATUS reads done 3 to 18 cycles after a START, and ``DESC5_LOOP_X`` is written 11 to 16 cycles after a START:
+
+.. code-block:: text
+
+   ERROR at cycle 49049 (44585.1 ns): CLEAR then START, k 3: second START 3 pclk cycles after the taken one completed without PSLVERR
+   ERROR at cycle 57059 (51866.2 ns): CLEAR then START, k 3: STATUS read 0000000a 3 pclk cycles after the START was taken (1 of 29 reads in the fold), expected BUSY 1 and DONE 0
+   ERROR at cycle 59954 (54497.7 ns): START then CLEAR, k 3: STATUS read 0000000a 5 pclk cycles after the START was taken (2 of 31 reads in the fold), expected BUSY 1 and DONE 0
+   ERROR at cycle 71288 (64800.3 ns): START then CLEAR, k 3: DESC5_LOOP_X write 11 pclk cycles after the START completed without PSLVERR
+
+On the current RTL the run prints ``longest CONTROL refusal after a command: 5 pclk cycles``.
 
 Sign-off's gate-level simulation replays every run, the workload included, on the synthesised and the final netlist of each level, with the other levels as RTL and cells without delay. In the last full sign-off run of each level the workload printed ``read_latency_min`` and ``read_latency_max`` of 7 on every netlist, from seeds 1 to 3 and from all ones.
 

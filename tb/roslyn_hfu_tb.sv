@@ -92,6 +92,7 @@ module roslyn_hfu_tb;
   int seed = 1;
   real period_ns = 0.909;
   int watchdog_cycles = 30000;
+  realtime watchdog_time = 200us;
 
   // CLOCKS
   initial begin
@@ -107,15 +108,23 @@ module roslyn_hfu_tb;
     end
   end
 
-  // pclk is offset from clk so that the two rarely share an edge.
+  // pclk is offset from clk so that the two rarely share an edge. A run
+  // can lengthen one low phase to move the pclk edges against clk.
+  real pclk_stretch_ns = 0.0;
+  int pclk_cycle = 0;
+
   initial begin
     #3.3;
     forever begin
       pclk = 1'b1;
       #5.0 pclk = 1'b0;
-      #5.0;
+      #(5.0 + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
     end
   end
+
+  always @(posedge pclk)
+    pclk_cycle++;
 
   // BENCH STATE
   int cycle = 0;
@@ -158,6 +167,8 @@ module roslyn_hfu_tb;
   int beats_accepted = 0;
   int last_x_in_cycle = 0;
   int first_y_out_cycle = -1;
+  realtime first_grant_time[2];
+  bit launch_start_write = 1'b1;
 
   // neighbour settings for the next fold
   int skew_up[3] = '{0, 0, 0};
@@ -197,6 +208,9 @@ module roslyn_hfu_tb;
   // drain
   int drain_stall_percent = 0;
   bit drain_hold = 1'b0;
+  int drain_hold_after = -1;               // beats accepted before drain_hold is set
+  int drain_hold_cycle = 0;
+  bit spread_ready_reported = 1'b0;
 
   // reset tracking
   int core_reset_edges = -1;
@@ -428,6 +442,8 @@ module roslyn_hfu_tb;
           if (node_granted[e][q] != receive_flits[q])
             bench_error($sformatf("phase %0d credit granted after only %0d of %0d phase %0d credits", p, node_granted[e][q], receive_flits[q], q));
         n = credit_base[p] + node_granted[e][p];
+        if (node_granted[e][0] + node_granted[e][1] + node_granted[e][2] == 0)
+          first_grant_time[e] = $realtime;
         if (node_granted[e][p] >= receive_flits[p])
           bench_error($sformatf("phase %0d credit beyond the %0d of the phase", p, receive_flits[p]));
         else if (n >= SLOTS && !flit_seen[e][n - SLOTS])
@@ -537,11 +553,23 @@ module roslyn_hfu_tb;
       last_beat_cycle = cycle;
       last_beat_time = $realtime;
     end
+    if (drain_hold_after >= 0 && beats_accepted == drain_hold_after) begin
+      drain_hold = 1'b1;
+      drain_hold_after = -1;
+      drain_hold_cycle = cycle;
+    end
     drain_ready <= !drain_hold && ($urandom_range(99) >= drain_stall_percent);
     if (spread_blocked && node_done())
       spread_blocked = 1'b0;
-    if (monitors_armed && spread_blocked && spread_ready != 0)
-      bench_error($sformatf("spread_ready %b during a fold", spread_ready));
+
+    // first cycle of each stretch only
+    if (monitors_armed && spread_blocked && spread_ready != 0) begin
+      if (!spread_ready_reported)
+        bench_error($sformatf("spread_ready %b during a fold", spread_ready));
+      spread_ready_reported = 1'b1;
+    end else begin
+      spread_ready_reported = 1'b0;
+    end
 
     // spread offers
     for (int s = 0; s < 4; s++) begin
@@ -603,6 +631,8 @@ module roslyn_hfu_tb;
 
   initial begin
     #200us;
+    while ($realtime < watchdog_time)
+      #10us;
     bench_error("watchdog: simulation time");
     finish_bench();
   end
@@ -669,6 +699,8 @@ module roslyn_hfu_tb;
   bit [31:0] apb_request_data[$];
   bit [31:0] apb_reply_data[int];
   bit apb_reply_error[int];
+  int apb_reply_cycle[int];                // pclk cycle in which the transfer was decided
+  realtime apb_reply_time[int];
   int apb_requested = 0;
   int apb_completed = 0;
 
@@ -716,6 +748,8 @@ module roslyn_hfu_tb;
           @(posedge pclk);
           #1;
           penable = 1'b1;
+          apb_reply_cycle[apb_completed] = pclk_cycle;
+          apb_reply_time[apb_completed] = pclk_edge_time;
           @(posedge pclk);
           waits = 0;
           while (!pready && waits < 16) begin
@@ -1003,7 +1037,13 @@ module roslyn_hfu_tb;
     last_x_in_cycle = 0;
     beats_accepted = 0;
     fold_start_cycle = cycle;
-    apb_write(CONTROL, 32'h1 | (epoch << 1));
+    if (launch_start_write) begin
+      apb_write(CONTROL, 32'h1 | (epoch << 1));
+      block_spread_later();
+    end
+  endtask
+
+  task automatic block_spread_later();
     fork
       begin
         wait_cycles(16);
@@ -1711,6 +1751,445 @@ module roslyn_hfu_tb;
     drain_stall_percent = 0;
   endtask
 
+  task automatic test_drain_hold();
+    for (int outstanding = 1; outstanding <= 3; outstanding++)
+      drain_hold_fold(outstanding, outstanding % 2);
+  endtask
+
+  // The fold's last beats are offered with drain_ready low. The fold is not
+  // done until they are taken, so spread stays stopped, STATUS shows BUSY
+  // and a START is refused.
+  task automatic drain_hold_fold(int outstanding, int epoch);
+    string what;
+    int hold_end;
+    int rise_cycle;
+    bit [3:0] rise_ready;
+    int reads;
+    int bad_reads;
+    bit [31:0] status;
+    bit [31:0] bad_status;
+    bit [31:0] unused;
+    bit error;
+    bit start_taken;
+
+    if (outstanding == 1)
+      what = "last beat held";
+    else
+      what = $sformatf("last %0d beats held", outstanding);
+    queue_random_points(500);
+    wait_spread_empty(2000);
+    set_skews(0, 0, 0, 0, 0, 0);
+    launch_fold(epoch);
+    if (beat_address.size() != 430)
+      bench_error($sformatf("%s: %0d beats expected, set up for 430", what, beat_address.size()));
+    drain_hold_after = beat_address.size() - outstanding;
+    wait (drain_hold);
+    do
+      @(posedge clk);
+    while (!drain_valid);
+    if (beat_address.size() != outstanding || drain_addr !== beat_address[0])
+      bench_error($sformatf("%s: beat at %h offered with %0d beats outstanding", what, drain_addr, beat_address.size()));
+
+    // checks while the beats wait
+    hold_end = cycle + 300;
+    rise_cycle = -1;
+    reads = 0;
+    bad_reads = 0;
+    start_taken = 1'b0;
+    fork
+      begin
+        while (cycle < hold_end && !start_taken) begin
+          @(posedge clk);
+          if (spread_ready != 0 && rise_cycle < 0) begin
+            rise_cycle = cycle;
+            rise_ready = spread_ready;
+          end
+        end
+      end
+      begin
+        while (cycle < hold_end && !start_taken) begin
+          if (reads == 6) begin
+            apb_access(1'b1, CONTROL, 32'h1 | ((1 - epoch) << 1), unused, error);
+            start_taken = !error;
+            if (!start_taken)
+              apb_expect(CONTROL, epoch << 1, 32'h7, {what, ": CONTROL.EPOCH after the refused START"});
+          end
+          if (!start_taken) begin
+            apb_read(STATUS, status);
+            if (status[1:0] != 2'b01) begin
+              if (bad_reads == 0)
+                bad_status = status;
+              bad_reads++;
+            end
+            reads++;
+          end
+        end
+      end
+    join
+
+    if (rise_cycle >= 0)
+      bench_error($sformatf("%s: spread_ready %b %0d cycles after drain_ready fell", what, rise_ready, rise_cycle - drain_hold_cycle));
+    if (bad_reads > 0)
+      bench_error($sformatf("%s: STATUS read %h in %0d of %0d reads, expected BUSY 1 and DONE 0", what, bad_status, bad_reads, reads));
+    if (start_taken) begin
+      bench_error($sformatf("%s: START completed without PSLVERR", what));
+
+      // The START began a fold that no neighbour serves, so the core is
+      // reset before the next case.
+      core_reset_assert();
+      abort_fold();
+      drain_hold = 1'b0;
+      wait_cycles(60);
+      core_reset_release();
+      wait_spread_ready({what, ": core reset"});
+      first_status_read({what, ": core reset"});
+      return;
+    end
+
+    drain_hold = 1'b0;
+    finish_fold(2000, what);
+    wait_cycles(100);
+    apb_expect(STATUS, 32'h2, 32'h3, {what, ": STATUS after the fold"});
+  endtask
+
+  // COMMAND RACE
+  typedef enum {START_WRITE, CLEAR_WRITE, STATUS_READ, DESCRIPTOR_WRITE} access_kind_t;
+  localparam bit [11:0] DESC5_LOOP_X = 12'h15c;
+
+  access_kind_t plan_kind[$];
+  int plan_cycle[$];                       // pclk cycle in which each access is decided
+  int plan_ticket[$];
+  int longest_refusal = 0;
+
+  // After a command: S start, C clear, T status read, D descriptor write,
+  // and - for one more idle pclk cycle before the next access. Chained
+  // accesses are two cycles apart, so each check is planned at even and at
+  // odd offsets. D writes the value that the register holds, because it
+  // may land before the START is taken, when it is allowed.
+  string race_patterns[6] = '{"TTTTTTTTTTTTTTTTTTTT", "-TTTTTTTTTTTTTTTTTTT", "SSSSSDTTTTTTTTTTTTTT",
+                              "-SSSSSDTTTTTTTTTTTTT", "TSTDTTTTTTTTTTTTTTTT", "-TSTDTTTTTTTTTTTTTTT"};
+
+  function automatic access_kind_t pattern_kind(byte letter);
+    case (letter)
+      "S": return START_WRITE;
+      "C": return CLEAR_WRITE;
+      "D": return DESCRIPTOR_WRITE;
+      default: return STATUS_READ;
+    endcase
+  endfunction
+
+  function automatic void plan_pattern(string pattern, int first, int last);
+    int next;
+    next = first;
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "-") begin
+        next++;
+      end else if (next <= last) begin
+        plan_kind.push_back(pattern_kind(pattern[i]));
+        plan_cycle.push_back(next);
+        next += 2;
+      end
+    end
+  endfunction
+
+  // An access two cycles after the one before is chained to it. A later one
+  // is posted in the pclk cycle before its setup phase, when the driver
+  // must be idle.
+  task automatic post_plan(int start_epoch, int clear_epoch);
+    int previous;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    previous = -10;
+    plan_ticket.delete();
+    foreach (plan_cycle[i]) begin
+      case (plan_kind[i])
+        START_WRITE: begin write = 1'b1; address = CONTROL; data = 32'h1 | (start_epoch << 1); end
+        CLEAR_WRITE: begin write = 1'b1; address = CONTROL; data = 32'h4 | (clear_epoch << 1); end
+        DESCRIPTOR_WRITE: begin write = 1'b1; address = DESC5_LOOP_X; data = descriptor_register(descriptors[5], 3); end
+        default: begin write = 1'b0; address = STATUS; data = 32'd0; end
+      endcase
+      if (plan_cycle[i] != previous + 2)
+        while (pclk_cycle < plan_cycle[i] - 2) begin
+          @(posedge pclk);
+          #2;
+        end
+      plan_ticket.push_back(apb_post(write, address, data, plan_cycle[i] == previous + 2));
+      previous = plan_cycle[i];
+    end
+    wait (apb_completed > plan_ticket[plan_ticket.size() - 1]);
+  endtask
+
+  function automatic string clear_pattern(string pattern);
+    string result;
+    result = pattern;
+    for (int i = 0; i < result.len(); i++)
+      if (result[i] == "S")
+        result[i] = "C";
+    return result;
+  endfunction
+
+  task automatic test_command_race();
+    int trial;
+    watchdog_cycles = 400000;
+    watchdog_time = 400us;
+    queue_random_points(500);
+    wait_spread_empty(2000);
+    launch_fold(1);
+    finish_fold(2000, "fold before the command races");
+
+    // A CONTROL write needs two pclk cycles, so the second command is
+    // decided at least two cycles after the first. Where the command can
+    // still be in flight every pattern runs twice, once with the pclk edge
+    // in each half of the clk period.
+    trial = 0;
+    for (int k = 2; k <= 30; k++)
+      for (int order = 0; order < 2; order++) begin
+        if (k <= 6) begin
+          foreach (race_patterns[v])
+            for (int half = 0; half < 2; half++)
+              command_trial(order == 1, k, race_patterns[v], (half + $urandom_range(999) / 1000.0) / 2.0);
+        end else begin
+          command_trial(order == 1, k, race_patterns[trial % 6], $urandom_range(999) / 1000.0);
+          trial++;
+        end
+      end
+    $display("longest CONTROL refusal after a command: %0d pclk cycles", longest_refusal);
+  endtask
+
+  // CLEAR decided in pclk cycle n and START in n + k, or the other way
+  // round, after a fold has ended. From the taken START until the last beat
+  // the unit must read busy and refuse a second START and descriptor writes.
+  task automatic command_trial(bit start_first, int k, string pattern, real phase_fraction);
+    string what;
+    int epoch;
+    int clear_epoch;
+    int first;
+    int second;
+    int ticket;
+    int start_cycle;
+    realtime start_time;
+    int clear_cycle;
+    int second_cycle;
+    access_kind_t second_kind;
+    int attempt_cycle[$];                  // the second command and its retries
+    bit attempt_refused[$];
+    int refusals;
+    bit prompt;
+    string refused_text;
+    int retries;
+    int polls;
+    int limit;
+    int status_tickets[$];
+    int busy_reads;
+    int bad_reads;
+    int bad_ticket;
+    bit descriptor_taken;
+    bit [31:0] data;
+    bit error;
+    real phase;
+
+    epoch = 1 - fold_epoch;
+    clear_epoch = start_first ? epoch : fold_epoch;
+    what = $sformatf("%s, k %0d", start_first ? "START then CLEAR" : "CLEAR then START", k);
+    queue_random_points(200);
+    wait_spread_empty(1000);
+    apb_expect(STATUS, 32'h2, 32'h3, {what, ": STATUS before the commands"});
+
+    // pclk edge to the given fraction of the clk period after a clk edge
+    @(posedge pclk);
+    #0.1;
+    phase = $realtime - 0.1 - clk_edge_time;
+    if (phase < 0.0)
+      phase += period_ns;
+    pclk_stretch_ns = phase_fraction * period_ns - phase;
+    if (pclk_stretch_ns < 0.0)
+      pclk_stretch_ns += period_ns;
+    repeat (2) @(posedge pclk);
+    #0.1;
+    phase = $realtime - 0.1 - clk_edge_time;
+    if (phase < 0.0)
+      phase += period_ns;
+
+    set_skews(0, 0, 0, 0, 0, 0);
+    launch_start_write = 1'b0;
+    launch_fold(epoch);
+    launch_start_write = 1'b1;
+    first_grant_time[epoch] = -1.0;
+
+    // commands at n and n + k
+    plan_kind.delete();
+    plan_cycle.delete();
+    @(posedge pclk);
+    #2;
+    first = pclk_cycle + 2;
+    if (start_first) begin
+      plan_kind.push_back(START_WRITE);
+      plan_cycle.push_back(first);
+      plan_pattern(pattern, first + 2, first + k - 2);
+      second = plan_kind.size();
+      plan_kind.push_back(CLEAR_WRITE);
+      plan_cycle.push_back(first + k);
+      plan_pattern(clear_pattern(pattern), first + k + 2, first + k + 40);
+    end else begin
+      plan_kind.push_back(CLEAR_WRITE);
+      plan_cycle.push_back(first);
+      plan_pattern("TTTTTTTTTTTTTTT", first + 2, first + k - 2);
+      second = plan_kind.size();
+      plan_kind.push_back(START_WRITE);
+      plan_cycle.push_back(first + k);
+      plan_pattern(pattern, first + k + 2, first + k + 40);
+    end
+    post_plan(epoch, clear_epoch);
+
+    // what was taken
+    second_kind = start_first ? CLEAR_WRITE : START_WRITE;
+    start_cycle = -1;
+    clear_cycle = -1;
+    descriptor_taken = 1'b0;
+    foreach (plan_ticket[i]) begin
+      ticket = plan_ticket[i];
+      if (apb_reply_cycle[ticket] != plan_cycle[i])
+        bench_error($sformatf("%s: access %0d decided in pclk cycle %0d, planned for %0d", what, i, apb_reply_cycle[ticket], plan_cycle[i]));
+      error = apb_reply_error[ticket];
+      if (i >= second && plan_kind[i] == second_kind) begin
+        attempt_cycle.push_back(plan_cycle[i]);
+        attempt_refused.push_back(error);
+      end
+      case (plan_kind[i])
+        START_WRITE:
+          if (!error && start_cycle < 0) begin
+            start_cycle = apb_reply_cycle[ticket];
+            start_time = apb_reply_time[ticket];
+          end else if (!error) begin
+            bench_error($sformatf("%s: second START %0d pclk cycles after the taken one completed without PSLVERR",
+                                  what, apb_reply_cycle[ticket] - start_cycle));
+          end
+        CLEAR_WRITE:
+          if (!error && clear_cycle < 0)
+            clear_cycle = apb_reply_cycle[ticket];
+          else if (error && i == 0)
+            bench_error($sformatf("%s: CLEAR after the fold completed with PSLVERR", what));
+        DESCRIPTOR_WRITE:
+          if (!error && start_cycle >= 0)
+            bench_error($sformatf("%s: DESC5_LOOP_X write %0d pclk cycles after the START completed without PSLVERR",
+                                  what, apb_reply_cycle[ticket] - start_cycle));
+        default: begin
+          if (error)
+            bench_error($sformatf("%s: STATUS read completed with PSLVERR", what));
+          status_tickets.push_back(ticket);
+        end
+      endcase
+    end
+    if (start_first && apb_reply_error[plan_ticket[0]])
+      bench_error($sformatf("%s: START after the fold completed with PSLVERR", what));
+
+    // retries until taken
+    retries = 0;
+    while (start_cycle < 0 && retries < 20) begin
+      ticket = apb_post(1'b1, CONTROL, 32'h1 | (epoch << 1), 1'b0);
+      wait (apb_completed > ticket);
+      if (!apb_reply_error[ticket]) begin
+        start_cycle = apb_reply_cycle[ticket];
+        start_time = apb_reply_time[ticket];
+      end
+      if (!start_first) begin
+        attempt_cycle.push_back(apb_reply_cycle[ticket]);
+        attempt_refused.push_back(apb_reply_error[ticket]);
+      end
+      retries++;
+    end
+    while (clear_cycle < 0 && retries < 20) begin
+      ticket = apb_post(1'b1, CONTROL, 32'h4 | (clear_epoch << 1), 1'b0);
+      wait (apb_completed > ticket);
+      if (!apb_reply_error[ticket])
+        clear_cycle = apb_reply_cycle[ticket];
+      attempt_cycle.push_back(apb_reply_cycle[ticket]);
+      attempt_refused.push_back(apb_reply_error[ticket]);
+      retries++;
+    end
+    if (clear_cycle >= 0) begin
+      saturated_expected = '0;
+      coord_errors_expected = 0;
+      flit_drops_expected = 0;
+      parity_errors_expected = 0;
+    end
+    if (start_cycle < 0 || clear_cycle < 0) begin
+      bench_error($sformatf("%s: START or CLEAR still refused after %0d retries", what, retries));
+      abort_fold();
+      return;
+    end
+    block_spread_later();
+
+    // The refusal is timed only where a refused attempt was retried within
+    // three pclk cycles, which the plan does after some patterns only.
+    second_cycle = -1;
+    refusals = 0;
+    prompt = 1'b0;
+    foreach (attempt_cycle[i]) begin
+      if (second_cycle < 0 && attempt_refused[i])
+        refusals++;
+      if (second_cycle < 0 && !attempt_refused[i]) begin
+        second_cycle = attempt_cycle[i];
+        prompt = i > 0 && attempt_cycle[i] - attempt_cycle[i - 1] <= 3;
+      end
+    end
+    if (prompt && second_cycle - first > longest_refusal)
+      longest_refusal = second_cycle - first;
+    refused_text = "";
+    if (refusals > 0)
+      refused_text = $sformatf(" after %0d refused", refusals);
+    $display("%s %s, pclk edge %0.3f ns after clk: %s taken %0d pclk cycles after the first command%s", what, pattern, phase,
+             start_first ? "CLEAR" : "START", second_cycle - first, refused_text);
+
+    // busy until the last beat
+    polls = 0;
+    limit = cycle + 3000;
+    while (!fold_traffic_done() && cycle < limit) begin
+      if (polls == 4) begin
+        apb_access(1'b1, DESC5_LOOP_X, descriptor_register(descriptors[5], 3) ^ 32'h1, data, error);
+        if (!error) begin
+          bench_error($sformatf("%s: DESC5_LOOP_X write in mid fold completed without PSLVERR", what));
+          descriptor_taken = 1'b1;
+        end
+      end else if (polls == 8) begin
+        apb_access(1'b1, CONTROL, 32'h1 | (epoch << 1), data, error);
+        if (!error)
+          bench_error($sformatf("%s: START in mid fold completed without PSLVERR", what));
+      end else begin
+        ticket = apb_post(1'b0, STATUS, 32'd0, 1'b0);
+        wait (apb_completed > ticket);
+        status_tickets.push_back(ticket);
+      end
+      polls++;
+    end
+
+    busy_reads = 0;
+    bad_reads = 0;
+    foreach (status_tickets[i]) begin
+      ticket = status_tickets[i];
+      if (apb_reply_time[ticket] > start_time && apb_reply_time[ticket] < last_beat_time) begin
+        busy_reads++;
+        if (apb_reply_data[ticket][1:0] != 2'b01) begin
+          if (bad_reads == 0)
+            bad_ticket = ticket;
+          bad_reads++;
+        end
+      end
+    end
+    if (bad_reads > 0)
+      bench_error($sformatf("%s: STATUS read %h %0d pclk cycles after the START was taken (%0d of %0d reads in the fold), expected BUSY 1 and DONE 0",
+                            what, apb_reply_data[bad_ticket], apb_reply_cycle[bad_ticket] - start_cycle, bad_reads, busy_reads));
+    if (first_grant_time[epoch] >= 0.0 && first_grant_time[epoch] < start_time)
+      bench_error($sformatf("%s: first credit granted before the START was taken", what));
+    finish_fold(2000, what);
+
+    // a taken descriptor write is undone for the next trial
+    apb_expect(DESC5_LOOP_X, descriptor_register(descriptors[5], 3), 32'hffff_ffff, {what, ": DESC5_LOOP_X after the refused write"});
+    if (descriptor_taken)
+      apb_write(DESC5_LOOP_X, descriptor_register(descriptors[5], 3));
+  endtask
+
   task automatic test_skew();
     int fold_cycles;
     int delay;
@@ -2115,6 +2594,7 @@ module roslyn_hfu_tb;
   // MAIN
   initial begin
     int coordinates;
+    string tests[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2145,24 +2625,36 @@ module roslyn_hfu_tb;
 
     power_up();
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "stream": test_stream();
-      "same_address": test_same_address();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "saturation": test_saturation();
-      "errors": test_errors();
-      "drain_stall": test_drain_stall();
-      "skew": test_skew();
-      "two_folds": test_two_folds();
-      "descriptors": test_descriptors();
-      "read_queue": test_read_queue();
+
+    // A run may name several tests, separated by commas, because the
+    // sign-off bench takes at most twelve runs.
+    tests.push_back("");
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name[i] == ",")
+        tests.push_back("");
+      else
+        tests[tests.size() - 1] = {tests[tests.size() - 1], test_name.substr(i, i)};
+    foreach (tests[t])
+      case (tests[t])
+        "workload": test_workload();
+        "stream": test_stream();
+        "same_address": test_same_address();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "saturation": test_saturation();
+        "errors": test_errors();
+        "drain_stall": test_drain_stall();
+        "drain_hold": test_drain_hold();
+        "command_race": test_command_race();
+        "skew": test_skew();
+        "two_folds": test_two_folds();
+        "descriptors": test_descriptors();
+        "read_queue": test_read_queue();
 `ifdef HFU_LINK_RACE
-      "link_race": test_link_race();
+        "link_race": test_link_race();
 `endif
-      default: bench_error({"unknown test ", test_name});
-    endcase
+        default: bench_error({"unknown test ", tests[t]});
+      endcase
     wait_cycles(20);
     $display("%0d cycles", cycle);
     finish_bench();
