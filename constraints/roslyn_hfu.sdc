@@ -106,10 +106,28 @@ if {$mode == "shift"} {
 }
 
 # CLOCK DOMAIN CROSSINGS
-# clk and pclk are asynchronous. The control and status toggles cross through
-# two-flop synchronisers and the descriptors are held stable while sampled,
-# so the crossings keep a 900 ps bound on skew between bits and no hold check.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# clk and pclk are asynchronous in mode func. The control and status toggles
+# cross through synchronisers and the descriptors are held stable while
+# sampled, so the crossings keep a 900 ps bound on the data path and no hold
+# check.
+#
+# The command toggle passes three clk stages and the reset link's request
+# two, so that an APB reset's request is seen no later than the toggle's
+# clear that the same pclk edge launched. That order holds only while the two
+# reach their first stages within well under one clk cycle of each other, so
+# both paths are held to half a clk period. The status toggle and the core's
+# request towards pclk keep the 900 ps bound against a pclk cycle of 10 ns.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 450 -ignore_clock_latency -from [get_clocks pclk] \
+  -to [get_cells {u_core_control.u_link.u_request_sync.first_stage* u_core_control.u_command_sync.first_stage*}]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# In mode shift pclk must be driven in phase with clk from one source, so the
+# two are timed as one clock there and chain 7's step from the last clk flop
+# through the lockup latch into the first pclk flop gets setup and hold
+# checks. No chain steps from pclk to clk, and every register shifts, so the
+# pclk to clk paths keep their functional bound.
+if {$mode == "func"} {
+  set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}

@@ -6,7 +6,7 @@ These notes list what the chip around Roslyn-HFU must provide and what it can re
 Clocks
 ------
 
-``clk`` runs at 1.1 GHz (909 ps) in functional mode and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The unit was signed off with 30 ps of setup and 8 ps of hold uncertainty on both clocks, so the clock that the chip delivers at each pin must stay within those figures for jitter and for skew against the registers that the chip connects to the ports.
+``clk`` runs at 1.1 GHz (909 ps) in functional mode and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk`` in functional mode. The unit was signed off with 30 ps of setup and 8 ps of hold uncertainty on both clocks, so the clock that the chip delivers at each pin must stay within those figures for jitter and for skew against the registers that the chip connects to the ports.
 
 The unit has its own clock trees behind ``clk`` and ``pclk``. Its insertion delay, from the clock pin to the registers' clock pins, was measured on the routed databases of the eleventh pass without derates (``make handoff``, rising edge, partitions' registers included):
 
@@ -50,7 +50,7 @@ reset                    ports
                          fold in progress completes with its captured descriptors.
 =======================  =====================================================================
 
-In scan shift ``scan_en`` and ``test_mode`` are high, both clocks run at 100 MHz, and ``rst_n`` and ``presetn`` must be held high.
+In scan shift ``scan_en`` and ``test_mode`` are high, both clocks run at 100 MHz, and ``rst_n`` and ``presetn`` must be held high. ``pclk`` must then be driven in phase with ``clk`` from the same source, because chain 7 steps from its last ``clk`` flip-flop through a lockup latch into the ``pclk`` flip-flops, and the shift-mode SDC times that step with both clocks as one.
 
 Network
 -------

@@ -163,7 +163,7 @@ After a fold every shell word is zero again, because send reads and final accumu
 Start and done
 ~~~~~~~~~~~~~~
 
-A write of ``CONTROL.START`` starts a fold with the epoch written with it. The top lowers ``spread_ready``, captures the six descriptors into the core clock domain, and waits until every spread input register, mapper, link, queue and bank pipeline has been quiet for four consecutive cycles. Otherwise a queued spread point could land after the send read that clears its word. The fold starts at most 4 x QUEUE_DEPTH + 18 cycles after the START reaches the core (74 cycles at depth 14, 34 at depth 4). The bound is reached when the queues of one bank are full from all four streams, because each stream can hold QUEUE_DEPTH + 3 points for one bank (its input register, skid entry and mapper register, and the link and queue under its credits) and the bank pipeline, the registered quiet flags and the four quiet cycles add six cycles. After the wait the fold partition starts, and ``spread_ready`` stays low until done. Done is when every flit of the three phases has left, every inbound flit has been accumulated and every drain beat has been accepted. A start while busy is refused with PSLVERR. Software writes the opposite epoch at each start, the same on every node.
+A write of ``CONTROL.START`` starts a fold with the epoch written with it. The top lowers ``spread_ready``, captures the six descriptors into the core clock domain, and waits until every spread input register, mapper, link, queue and bank pipeline has been quiet for four consecutive cycles. Otherwise a queued spread point could land after the send read that clears its word. The fold starts at most 4 x QUEUE_DEPTH + 18 cycles after the START reaches the core (74 cycles at depth 14, 34 at depth 4). The bound is reached when the queues of one bank are full from all four streams, because each stream can hold QUEUE_DEPTH + 3 points for one bank (its input register, skid entry and mapper register, and the link and queue under its credits) and the bank pipeline, the registered quiet flags and the four quiet cycles add six cycles. After the wait the fold partition starts, and ``spread_ready`` stays low until done. Done is when every flit of the three phases has left, every inbound flit has been accumulated and every drain beat has been accepted. The fold partition is idle once its packer is empty, so the core also waits until the top's drain port, which holds up to two beats, is empty. A start while busy is refused with PSLVERR. Software writes the opposite epoch at each start, the same on every node.
 
 Bank partition
 --------------
@@ -346,7 +346,7 @@ Control writes cross from ``pclk`` to ``clk`` by a toggle handshake. The descrip
 
 Both ends of each handshake are cleared to zero by a reset of either domain, through synchronisers. A domain in reset raises a reset request towards the other domain and holds it until the other side acknowledges it. The other side clears its ends of both handshakes while it sees the request. An end uses the handshake toggles again only after it has seen the acknowledge rise and fall. The receiving side registers each command or status toggle once more after its two-flop synchroniser, so a toggle that a reset clears is never seen before that reset's request, even when the request's synchroniser resolves a cycle late. A reset of one side therefore never creates or loses a command or status edge, whatever the power-up state.
 
-The APB side treats itself as busy from a START write until a status snapshot arrives that the core took after receiving the command. A CONTROL write with neither START nor CLEAR only updates EPOCH and sends no command. A START that reaches a core which is already busy (possible only after an APB reset alone) is dropped.
+The APB side treats itself as busy from a START write until a status snapshot arrives that the core took after receiving the command. It refuses a further CONTROL write with PSLVERR until a snapshot taken after the previous command has arrived, because the core echoes commands with one toggle bit and a second command inside one round trip would let a snapshot from before the first pass as current. A CONTROL write with neither START nor CLEAR only updates EPOCH and sends no command. A START that reaches a core which is already busy (possible only after an APB reset alone) is dropped.
 
 Resets
 ~~~~~~

@@ -164,6 +164,23 @@ module hfu_apb (
     end
   end
 
+  // A CONTROL command stays open until a snapshot taken after the core
+  // received it has arrived. The core acknowledges with one toggle bit, so a
+  // second command inside that round trip would let a snapshot from before
+  // the first one pass as current.
+  logic command_write;
+  logic command_open;
+
+  always_ff @(posedge pclk) begin
+    if (crossing_clear) begin
+      command_open <= 1'b0;
+    end else if (command_write) begin
+      command_open <= 1'b1;
+    end else if (status_current) begin
+      command_open <= 1'b0;
+    end
+  end
+
   logic busy;
   logic core_available;
   logic command_in_flight;
@@ -171,7 +188,7 @@ module hfu_apb (
 
   assign busy = start_pending || (status_valid && copy_busy);
   assign core_available = status_valid && copy_core_ready;
-  assign command_in_flight = command_toggle != command_acknowledge_sync;
+  assign command_in_flight = command_open || command_toggle != command_acknowledge_sync;
   assign descriptors_locked = busy || (!status_valid && !core_resetting);
 
   // RESPONSE REGISTERS
@@ -227,6 +244,7 @@ module hfu_apb (
   assign control_write = access_start && pwrite && select_control && !error;
   assign start_write = control_write && pwdata[0];
   assign clear_write = control_write && pwdata[2];
+  assign command_write = control_write && (pwdata[0] || pwdata[2]);
 
   always_ff @(posedge pclk) begin
     if (reset) begin
@@ -239,13 +257,13 @@ module hfu_apb (
   always_ff @(posedge pclk) begin
     if (crossing_clear) begin
       command_toggle <= 1'b0;
-    end else if (control_write && (pwdata[0] || pwdata[2])) begin
+    end else if (command_write) begin
       command_toggle <= !command_toggle;
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (control_write && (pwdata[0] || pwdata[2])) begin
+    if (command_write) begin
       command_start <= pwdata[0];
       command_epoch <= pwdata[1];
       command_clear <= pwdata[2];

@@ -54,6 +54,7 @@ module hfu_core_control (
   input  logic [1:0]    fold_phase,
   input  logic          fold_parity_error,
   input  logic [15:0]   fold_read_latency,
+  input  logic          drain_empty,        // the top's drain port holds no beat
   output logic          fold_busy_registered,
   output logic          sequencer_active
 );
@@ -205,8 +206,10 @@ module hfu_core_control (
             state <= STATE_RUN;
           end
         end
+        // The fold partition goes idle once its packer is empty, while the
+        // drain port here may still hold two beats for drain_ready.
         default: begin
-          if (!fold_busy_registered) begin
+          if (!fold_busy_registered && drain_empty) begin
             state <= STATE_IDLE;
             done <= 1'b1;
           end

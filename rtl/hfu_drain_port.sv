@@ -9,7 +9,8 @@ module hfu_drain_port (
   output logic          drain_valid,    // flop, before forcing
   input  logic          drain_ready,
   output logic [255:0]  drain_data,
-  output logic [11:0]   drain_addr
+  output logic [11:0]   drain_addr,
+  output logic          empty           // no beat held
 );
 
   logic         fold_fire;
@@ -20,6 +21,7 @@ module hfu_drain_port (
   logic [11:3]  skid_address;
 
   assign fold_fire = fold_valid && fold_ready;
+  assign empty = !drain_valid && !skid_valid;
   assign output_load = !drain_valid || drain_ready;
   assign skid_next = !output_load && (skid_valid || fold_fire);
 

@@ -236,6 +236,7 @@ module roslyn_hfu (
   logic [2:0] coord_error_count;
   logic       flit_drop;
   logic       sequencer_active;
+  logic       drain_empty;
 
   hfu_core_control u_core_control (
     .clk(clk),
@@ -280,6 +281,7 @@ module roslyn_hfu (
     .fold_phase(fold_phase),
     .fold_parity_error(fold_parity_error),
     .fold_read_latency(fold_read_latency),
+    .drain_empty(drain_empty),
     .fold_busy_registered(fold_busy_registered),
     .sequencer_active(sequencer_active)
   );
@@ -451,7 +453,8 @@ module roslyn_hfu (
     .drain_valid(drain_valid_register),
     .drain_ready(drain_ready),
     .drain_data(drain_data),
-    .drain_addr(drain_addr)
+    .drain_addr(drain_addr),
+    .empty(drain_empty)
   );
 
   assign drain_valid = drain_valid_register && !core_ports_off;

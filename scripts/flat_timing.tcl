@@ -545,6 +545,58 @@ foreach instance $instances {
 }
 say ""
 
+# RESET LINK ORDER
+# An APB reset clears the command toggle and raises the reset link's request
+# from one pclk edge. The toggle passes three clk stages and the request two,
+# so the request is seen first only while it reaches its first stage less
+# than one clk cycle after the toggle reaches its own. Each arrival is taken
+# against its stage's clock arrival, the request late and the toggle early,
+# and the request may trail by half a clk period at most.
+if {$mode eq "func"} {
+  set link_limit [expr {[get_property [get_clocks clk] period] / 2.0}]
+  if {[info exists ::env(LINK_ORDER_LIMIT_PS)]} {
+    set link_limit $::env(LINK_ORDER_LIMIT_PS)
+  }
+  set link_position {}
+  foreach {name pattern side} {
+    request u_core_control.u_link.u_request_sync.first_stage* max
+    toggle u_core_control.u_command_sync.first_stage* min
+  } {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] != 1} {
+      fail "[llength $cells] cells match $pattern, not one"
+    }
+    set data_pin [get_pins -quiet [get_full_name $cells]/D]
+    set clock_pin [get_pins -quiet [get_full_name $cells]/CLK]
+    if {![llength $data_pin] || ![llength $clock_pin]} {
+      fail "[get_full_name $cells] has no D or CLK pin"
+    }
+
+    # Its D pin also sees the clk side's clear, so only the pclk path counts.
+    set ends [find_timing_paths -from [get_clocks pclk] -to $data_pin -path_delay $side -unconstrained -group_path_count 1]
+    if {[llength $ends] != 1} {
+      fail "[llength $ends] pclk paths found to [get_full_name $data_pin], not one"
+    }
+    set start [get_full_name [get_property [lindex $ends 0] startpoint]]
+    set data_time [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+    set clock_time [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $data_time] || ![string is double -strict $clock_time]} {
+      fail "no arrival at [get_full_name $data_pin] or [get_full_name $clock_pin]"
+    }
+    dict set link_position $name [expr {$data_time - $clock_time}]
+    say [format "Reset link order at %s: %s from %s reaches %s at %.1f ps (%s), its stage clocked at %.1f ps" \
+      $corner $name $start [get_full_name $data_pin] $data_time [dict get {max late min early} $side] $clock_time]
+  }
+  set trail [expr {[dict get $link_position request] - [dict get $link_position toggle]}]
+  set result met
+  if {$trail > $link_limit} {
+    set result exceeded
+    lappend failures [format "the reset link request trails the command toggle by %.1f ps, limit %.1f ps" $trail $link_limit]
+  }
+  say [format "Reset link order at %s: the request trails the toggle by %.1f ps (limit %.1f ps), %s" $corner $trail $link_limit $result]
+  say ""
+}
+
 # RESULT
 if {[llength $failures]} {
   foreach failure $failures {
