@@ -108,7 +108,7 @@ address     name             type  fields
 
 Descriptors n = 0 to 5 are send x, receive x, send y, receive y, send z and receive z. Their reset values are in the specification. Counters saturate at their top value and are cleared by ``CONTROL.CLEAR`` and by a core reset. ``READ_LATENCY`` is cleared at each start and by a core reset, not by ``CONTROL.CLEAR``. ``CONTROL.CLEAR`` also clears ``STATUS.SATURATED``. ``CONTROL.EPOCH`` reads back the last epoch written. ``STATUS.DONE`` rises when a fold ends and falls at the next start. ``STATUS.BUSY`` is high from a start write until the fold ends, as seen from the APB side.
 
-``CONTROL`` writes cross to the core through one handshake. A second ``CONTROL`` write before the first has reached the core completes with PSLVERR. A write with both START and CLEAR set does both.
+``CONTROL`` writes cross to the core through one handshake. After a command (START or CLEAR), a further ``CONTROL`` write completes with PSLVERR until a status snapshot taken after the core received the command has arrived. With ``clk`` at 1.1 GHz and ``pclk`` at 100 MHz this refuses a write decided up to 8 ``pclk`` cycles after the cycle in which the command was decided, and takes every write decided 9 or more cycles after it. A write with both START and CLEAR set does both.
 
 Status reads return a snapshot, so a change in the core reaches ``STATUS`` and the counters within 12 ``pclk`` cycles.
 
@@ -127,7 +127,7 @@ accumulates of two phases on one word                   added in phase order
 back-to-back operations on one word                     each sees the previous result (forwarding), one a cycle
 START while busy                                        PSLVERR, no effect
 descriptor write while busy                             PSLVERR, no effect
-CONTROL write while a previous one is in flight         PSLVERR, no effect
+CONTROL write in the previous command's round trip      PSLVERR, no effect
 APB read of STATUS or a counter during a fold           allowed, snapshot up to 12 ``pclk`` cycles old
 APB access to core state while core in reset            PSLVERR
 inbound flit while idle or of another epoch             dropped, counted in FLIT_DROPS

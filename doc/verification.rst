@@ -31,7 +31,9 @@ The bench also keeps the node's own view of the credit protocol. Every outbound 
 Drain and APB
 ~~~~~~~~~~~~~
 
-The grid-memory model accepts beats with ``drain_ready`` stalls where a run asks for them, checks each beat against the expected sequence and adds it into a 4,096-word grid. The grid is compared with the reference after every fold. The APB driver runs in its own process on ``pclk`` and changes its outputs 1 ns after the edge. Normally it leaves one idle cycle between transfers. A chained transfer starts its setup phase in the cycle right after the access phase of the one before, which is the only way to reach the core crossing while a ``CONTROL`` command is still in flight. The driver records the ``pclk`` cycle in which each transfer is decided.
+The grid-memory model accepts beats with ``drain_ready`` stalls where a run asks for them, checks each beat against the expected sequence and adds it into a 4,096-word grid. The grid is compared with the reference after every fold. The APB driver runs in its own process on ``pclk`` and changes its outputs 1 ns after the edge. Normally it leaves one idle cycle between transfers. A chained transfer starts its setup phase in the cycle right after the access phase of the one before, or a set number of idle cycles later, which is the only way to reach the core crossing while a ``CONTROL`` command is still open. A transfer can also be repeated at once while it is refused, every two cycles. The driver records the ``pclk`` cycle in which each transfer is decided.
+
+The APB side refuses a ``CONTROL`` write until a status snapshot taken after the previous command has arrived (Roslyn-HFU specification, APB and core). The bench holds the longest refusal that command_race measured, 8 ``pclk`` cycles from the decision of the command to that of the refused write. Where a run needs a command taken, it repeats a refused write. Each refusal must fall within those 8 cycles and leave ``CONTROL.EPOCH``, ``STATUS.BUSY`` and ``spread_ready`` as they were. After a ``CONTROL.CLEAR`` the bench waits out the 8 cycles, so the CLEAR has reached the core before new points arrive, and the next command is taken at once.
 
 After every completed fold the bench reads ``READ_LATENCY``. A bank that the phase x send walk reads must show 7, a bank that no send walk reads must show 0, and a bank first read in a later phase must show a nonzero value, because its first read can meet accumulates at the barrier.
 
@@ -88,13 +90,15 @@ apb_reset       Power-up, both resets together and each reset alone while idle  
 saturation      Spread adds that clip both ways, a mixed-sign word on one         words and banks, STATUS,    D12
                 stream, fold adds that clip, ``STATUS.SATURATED`` against the     CONTROL.CLEAR
                 reference flags, and ``CONTROL.CLEAR``.
-errors          Chained transfers after a ``CONTROL.CLEAR``: a second             registers, where requests
-                ``CONTROL`` write must get PSLVERR and leave EPOCH unchanged,     meet
+errors          Chained transfers after a ``CONTROL.CLEAR``, each CLEAR decided   registers, where requests
+                after the refusal window of the command before it: a second       meet
+                ``CONTROL`` write must get PSLVERR and leave EPOCH unchanged,
                 and a STATUS, descriptor or counter read must not. Six points
                 outside the shell, three flits while idle, two flits of the
                 wrong epoch in mid phase x, one phase y flit with bad parity
-                (used as received), START and a descriptor write while busy,
-                unmapped addresses and read-only writes.
+                (used as received), a descriptor write while busy and a START
+                of the other epoch after the refusal window, unmapped addresses
+                and read-only writes.
 drain_stall     ``drain_ready`` low for 150 and 120 cycles in mid fold, and 20%   fused drain                 D9
                 random stalls. Sums exact.
 drain_hold      The last beat of a fold, then the last two and the last three,    start and done, fused
@@ -119,13 +123,14 @@ descriptors     Reset value of every register, then phase x walks with y        
                 six folds with small walks (below), four of them with every       STALLS
                 phase y request in one bank, the reset walks written back, and
                 a last fold.
-command_race    After a fold, a CLEAR decided in ``pclk`` cycle n and a START in  APB and core, start and
-                n + k, for k from 2 to 30, and the same with START first (see     done, where requests meet
-                Command race below). A refused command is retried. From the
-                taken START until the last beat, STATUS must show BUSY 1 and
-                DONE 0, and a second START and a descriptor write must get
-                PSLVERR. Every trial is one fold with exact sums. Prints the
-                longest CONTROL refusal.
+command_race    After a fold, a CLEAR decided in ``pclk`` cycle n and a START     APB and core, start and
+                from n + k on, for k from 2 to 14, and the same with START first  done, where requests meet
+                (see Command race below). A refused command is repeated every
+                two cycles. From the taken START until the last beat, STATUS
+                must show BUSY 1 and DONE 0, and a second START and a
+                descriptor write must get PSLVERR. Every trial is one fold with
+                exact sums. Measures the refusal window and fails on a refusal
+                beyond 8 cycles.
 link_race       A fold (epoch 1), then an APB reset whose reset link request      resets, APB and core        S1
                 resolves one ``clk`` edge late in the core, so the cleared        handshakes, reset link
                 command toggle arrives a cycle ahead of the request. The core
@@ -182,11 +187,11 @@ Four further cases come from the reviews of the plan. Credits granted by a neigh
 Command race
 ~~~~~~~~~~~~
 
-A ``CONTROL`` write takes two ``pclk`` cycles, so the second command is decided at least two cycles after the first. Each trial spreads 200 points, puts the ``pclk`` edge at a chosen fraction of the ``clk`` period by lengthening one low phase, and plans its transfers by the ``pclk`` cycle in which each is decided. Transfers two cycles apart are chained, and later ones are posted in the cycle before their setup phase. The plan after the second command is one of six patterns: STATUS reads at every second cycle from an even or an odd offset, further STARTs (CLEARs with START first) every second cycle from an even or an odd offset with a ``DESC5_LOOP_X`` write after them, or one START at the fourth or fifth cycle between reads. With START first the cycles between the two commands carry the same accesses. The plan's descriptor writes carry the value that the register holds, because one may be decided before the START is taken, when it is allowed. In mid fold the run reads STATUS every third cycle and writes a new ``DESC5_LOOP_X`` value and a START, which must both be refused.
+A ``CONTROL`` write takes two ``pclk`` cycles, so the second command is decided at least two cycles after the first. Each trial spreads 200 points, puts the ``pclk`` edge at a chosen fraction of the ``clk`` period by lengthening one low phase, and plans its transfers by the ``pclk`` cycle in which each is decided. The first command is posted in the cycle before its setup phase, and the other transfers follow it, chained or after idle cycles. The second command is repeated every two cycles until it is taken, and the plan after it counts from the cycle in which it was taken. That plan is one of six patterns: STATUS reads at every second cycle from an even or an odd offset, further STARTs (CLEARs with START first) every second cycle from an even or an odd offset with a ``DESC5_LOOP_X`` write after them, or one START at the fourth or fifth cycle between reads. With START first the cycles between the two commands carry the same accesses. The STARTs of a pattern carry the other epoch and its descriptor writes a changed value, so a refused write that took effect would show in ``CONTROL.EPOCH``, which is read after the plan, or in the register. ``spread_ready`` must not fall and no credit may be granted before the START is taken. In mid fold the run reads STATUS every third cycle and writes a new ``DESC5_LOOP_X`` value and a START, which must both be refused.
 
-For k up to 6 every pattern runs twice, with the ``pclk`` edge in each half of the ``clk`` period, and beyond that the patterns take turns, 168 folds in all. On the current RTL the faults appear only at k = 3 and only for some edge positions, which is why the patterns repeat there.
+The trials run k from 2 to 14 in both orders, with the ``pclk`` edge in each half of the ``clk`` period, so that every offset up to 14 is tried, even and odd, in both halves. For k up to 6 every pattern runs, and beyond that the patterns take turns, 152 folds in all. On the earlier RTL the faults appeared only at k = 3 and only for some edge positions, which is why the patterns repeat there.
 
-The run ends with ``longest CONTROL refusal after a command: N pclk cycles``. N is the largest count from the first command's decision to the decision of the first accepted second command, over the trials in which a refused attempt was retried within three cycles, so it is exact to two cycles.
+Every CLEAR, and every START while no fold is running, is counted by the number of ``pclk`` cycles from the decision of the last taken command to its own decision. The other STARTs have a reason of their own to be refused. The run prints the refused and taken writes at each offset and ends with ``longest CONTROL refusal after a command: a write decided N pclk cycles after the previous command was refused; every write decided M or more cycles after it was taken``, where N is the largest refused offset and M is N + 1. A refusal more than 8 cycles after the command fails the run.
 
 Link race
 ~~~~~~~~~
@@ -216,7 +221,7 @@ figure                                   run           definition
 Results
 -------
 
-The eleven earlier sign-off runs and read_queue pass on the current RTL with seeds 1, 2 and 3, and take about 2 s of simulation on one core together. drain_hold fails on the current RTL with every seed, and so does command_race (see Faults below). command_race takes about 5 s and 259,000 cycles, the longest run, and drain_hold about 0.2 s and 5,500 cycles, so the twelve sign-off runs take about 7 s together. The Verilator build takes about 50 s with four jobs. Before drain_hold and command_race were added, ``signoff run signoff/roslyn_hfu.toml --only design,bench,coverage`` passed, with 99.4% of lines and 98.0% of branches covered. Its bench check now fails on those two runs.
+All twelve sign-off runs, read_queue and link_race pass on the current RTL with seeds 1, 2 and 3. The eleven runs other than command_race take about 2 s of simulation on one core together, and command_race about 5 s and 234,000 cycles, so the twelve sign-off runs take about 7 s. The Verilator build takes about 50 s with four jobs. ``signoff run signoff/roslyn_hfu.toml --only design,bench,coverage`` passed with 99.4% of lines and 98.0% of branches covered before drain_hold and command_race were added, and has not been run since.
 
 ==========================  ========
 figure                      seed 1
@@ -230,30 +235,37 @@ read_latency_max            7
 
 The skew run reports 963 cycles from the start write to the last beat with the early neighbours, phase y sends 35 cycles after the last phase x flit, and 1,304 cycles with the late ``-x`` neighbour.
 
+Refusal window
+~~~~~~~~~~~~~~
+
+command_race gives the bound for seeds 1 to 3. A ``CONTROL`` write decided 8 ``pclk`` cycles after the previous command was refused, and every write decided 9 or more cycles after it was taken. The window ends 6 to 9 cycles after the command, depending on where the command falls in the core's status refresh. A copy of the run with the ``pclk`` edge at sixteen positions in the ``clk`` period (416 folds) gave the same bound for each seed. Seed 1 counts these writes:
+
+======  =======  =====
+offset  refused  taken
+======  =======  =====
+2       63       0
+3       37       0
+4       80       0
+5       73       0
+6       58       27
+7       44       21
+8       35       27
+9       0        48
+10      0        39
+======  =======  =====
+
 Faults
 ~~~~~~
 
-With the last beat or the last two beats held, the current RTL raises ``spread_ready`` 4 or 5 cycles after ``drain_ready`` falls, reads STATUS as done and takes a START, whose fold then grants credits that no neighbour expects. The run resets the core after such a START so that the next case starts clean. With three beats held the case passes. Seed 1 gives:
+drain_hold and command_race found two faults in the earlier RTL, and both pass on the current one. With the last beat or the last two beats held, the earlier RTL raised ``spread_ready`` 4 or 5 cycles after ``drain_ready`` fell, read STATUS as done and took a START, whose fold then granted credits that no neighbour expected. drain_hold resets the core after such a START so that the next case starts clean. In command_race a second command decided 3 cycles after the first let a status snapshot from before the first pass as current, so STATUS read done in the fold and a second START or a ``DESC5_LOOP_X`` write was taken. On that RTL every write decided 3 or more cycles after a command was taken. The current bench on the earlier RTL gives, with seed 1:
 
 .. code-block:: text
 
-   ERROR at cycle 1633 (1483.9 ns): last beat held: spread_ready 1111 4 cycles after drain_ready fell
-   ERROR at cycle 1633 (1483.9 ns): last beat held: STATUS read 0000000a in 4 of 6 reads, expected BUSY 1 and DONE 0
-   ERROR at cycle 1633 (1483.9 ns): last beat held: START completed without PSLVERR
-   ERROR at cycle 3250 (2953.8 ns): last 2 beats held: spread_ready 1111 5 cycles after drain_ready fell
-   ERROR at cycle 3250 (2953.8 ns): last 2 beats held: STATUS read 0000000a in 4 of 6 reads, expected BUSY 1 and DONE 0
-   ERROR at cycle 3250 (2953.8 ns): last 2 beats held: START completed without PSLVERR
+   ERROR at cycle 3536 (3213.8 ns): last beat held: START completed without PSLVERR
+   ERROR at cycle 38952 (35406.9 ns): CLEAR then START, k 3: STATUS read 0000000a 2 pclk cycles after the START was taken (2 of 31 reads in the fold), expected BUSY 1 and DONE 0
+   ERROR at cycle 60885 (55344.0 ns): START then CLEAR, k 3: DESC5_LOOP_X write 16 pclk cycles after the START completed without PSLVERR
 
-command_race fails only at k = 3, in 10 of its 24 trials there, with the same lines for seeds 1 to 3. A second START 3 to 5 cycles after the taken one completes without PSLVERR and has no effect, STATUS reads done 3 to 18 cycles after a START, and ``DESC5_LOOP_X`` is written 11 to 16 cycles after a START:
-
-.. code-block:: text
-
-   ERROR at cycle 49049 (44585.1 ns): CLEAR then START, k 3: second START 3 pclk cycles after the taken one completed without PSLVERR
-   ERROR at cycle 57059 (51866.2 ns): CLEAR then START, k 3: STATUS read 0000000a 3 pclk cycles after the START was taken (1 of 29 reads in the fold), expected BUSY 1 and DONE 0
-   ERROR at cycle 59954 (54497.7 ns): START then CLEAR, k 3: STATUS read 0000000a 5 pclk cycles after the START was taken (2 of 31 reads in the fold), expected BUSY 1 and DONE 0
-   ERROR at cycle 71288 (64800.3 ns): START then CLEAR, k 3: DESC5_LOOP_X write 11 pclk cycles after the START completed without PSLVERR
-
-On the current RTL the run prints ``longest CONTROL refusal after a command: 5 pclk cycles``.
+On the current RTL errors, descriptors and read_queue failed at first, because they wrote commands closer together than its refusal window allows. The bench now follows the rule (see Drain and APB above).
 
 Sign-off's gate-level simulation replays every run, the workload included, on the synthesised and the final netlist of each level, with the other levels as RTL and cells without delay. In the last full sign-off run of each level the workload printed ``read_latency_min`` and ``read_latency_max`` of 7 on every netlist, from seeds 1 to 3 and from all ones.
 

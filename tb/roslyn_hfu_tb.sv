@@ -219,6 +219,10 @@ module roslyn_hfu_tb;
   bit monitors_armed = 1'b0;
   bit apb_allow_wait = 1'b0;
 
+  // last taken CONTROL write
+  int command_cycle = -1000;               // decision cycle of the last START or CLEAR
+  bit control_epoch = 1'b0;
+
   // ERROR EXIT
   task automatic finish_bench();
     if (error_count == 0)
@@ -591,6 +595,7 @@ module roslyn_hfu_tb;
       if (monitors_armed && apb_reset_edges >= 3 && (pready || pslverr || prdata != 0))
         bench_error($sformatf("APB outputs not low in reset: pready %b pslverr %b prdata %h", pready, pslverr, prdata));
       apb_reset_edges++;
+      control_epoch = 1'b0;
     end else begin
       apb_reset_edges = -1;
     end
@@ -694,21 +699,25 @@ module roslyn_hfu_tb;
   // Accesses are queued to one driver process. A call is then only a few
   // statements wherever it is inlined, which keeps the build short.
   bit apb_request_write[$];
-  bit apb_request_chain[$];                // setup phase right after the previous access phase
+  int apb_request_gap[$];                  // idle pclk cycles after the previous access phase, -1 for none planned
+  bit apb_request_retry[$];                // repeated at once while refused
   bit [11:0] apb_request_address[$];
   bit [31:0] apb_request_data[$];
   bit [31:0] apb_reply_data[int];
   bit apb_reply_error[int];
   int apb_reply_cycle[int];                // pclk cycle in which the transfer was decided
   realtime apb_reply_time[int];
+  int apb_reply_first_cycle[int];          // first try of a repeated transfer
+  int apb_reply_refusals[int];
   int apb_requested = 0;
   int apb_completed = 0;
 
-  function automatic int apb_post(bit write, bit [11:0] address, bit [31:0] wdata, bit chain);
+  function automatic int apb_post(bit write, bit [11:0] address, bit [31:0] wdata, int gap = -1, bit retry = 1'b0);
     int ticket;
     ticket = apb_requested;
     apb_requested++;
-    apb_request_chain.push_back(chain);
+    apb_request_gap.push_back(gap);
+    apb_request_retry.push_back(retry);
     apb_request_address.push_back(address);
     apb_request_data.push_back(wdata);
     apb_request_write.push_back(write);
@@ -723,7 +732,7 @@ module roslyn_hfu_tb;
 
   task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
     int ticket;
-    ticket = apb_post(write, address, wdata, 1'b0);
+    ticket = apb_post(write, address, wdata);
     apb_wait(ticket, rdata, error);
   endtask
 
@@ -732,42 +741,74 @@ module roslyn_hfu_tb;
   // design's flip-flops sample that same edge.
   initial begin
     int waits;
+    int gap;
+    bit retry;
     bit [11:0] address;
+    bit [31:0] wdata;
+    bit write;
+    int ticket;
     forever begin
       @(posedge pclk);
       if (apb_request_write.size() > 0) begin
         #1;
+        gap = 0;
+        void'(apb_request_gap.pop_front());
         do begin
-          void'(apb_request_chain.pop_front());
+          repeat (gap) @(posedge pclk);
+          if (gap > 0)
+            #1;
+          retry = apb_request_retry.pop_front();
           address = apb_request_address.pop_front();
-          psel = 1'b1;
-          penable = 1'b0;
-          pwrite = apb_request_write.pop_front();
-          paddr = address;
-          pwdata = apb_request_data.pop_front();
-          @(posedge pclk);
-          #1;
-          penable = 1'b1;
-          apb_reply_cycle[apb_completed] = pclk_cycle;
-          apb_reply_time[apb_completed] = pclk_edge_time;
-          @(posedge pclk);
-          waits = 0;
-          while (!pready && waits < 16) begin
-            waits++;
+          write = apb_request_write.pop_front();
+          wdata = apb_request_data.pop_front();
+          ticket = apb_completed;
+          apb_reply_refusals[ticket] = 0;
+          apb_reply_first_cycle[ticket] = -1;
+
+          // a refused try is repeated with its setup phase right after it
+          do begin
+            psel = 1'b1;
+            penable = 1'b0;
+            pwrite = write;
+            paddr = address;
+            pwdata = wdata;
             @(posedge pclk);
+            #1;
+            penable = 1'b1;
+            apb_reply_cycle[ticket] = pclk_cycle;
+            apb_reply_time[ticket] = pclk_edge_time;
+            if (apb_reply_first_cycle[ticket] < 0)
+              apb_reply_first_cycle[ticket] = pclk_cycle;
+            @(posedge pclk);
+            waits = 0;
+            while (!pready && waits < 16) begin
+              waits++;
+              @(posedge pclk);
+            end
+            if (!pready)
+              bench_error($sformatf("APB access to %h never completed", address));
+            else if (waits > 0 && !apb_allow_wait)
+              bench_error($sformatf("APB access to %h took %0d wait states", address, waits));
+            apb_reply_data[ticket] = prdata;
+            apb_reply_error[ticket] = pslverr;
+            if (pslverr)
+              apb_reply_refusals[ticket]++;
+            #1;
+            psel = 1'b0;
+            penable = 1'b0;
+            pwrite = 1'b0;
+          end while (retry && apb_reply_error[ticket] && apb_reply_refusals[ticket] < 16);
+
+          if (write && address == CONTROL && !apb_reply_error[ticket]) begin
+            control_epoch = wdata[1];
+            if (wdata[0] || wdata[2])
+              command_cycle = apb_reply_cycle[ticket];
           end
-          if (!pready)
-            bench_error($sformatf("APB access to %h never completed", address));
-          else if (waits > 0 && !apb_allow_wait)
-            bench_error($sformatf("APB access to %h took %0d wait states", address, waits));
-          apb_reply_data[apb_completed] = prdata;
-          apb_reply_error[apb_completed] = pslverr;
-          #1;
-          psel = 1'b0;
-          penable = 1'b0;
-          pwrite = 1'b0;
           apb_completed++;
-        end while (apb_request_chain.size() > 0 && apb_request_chain[0]);
+          gap = -1;
+          if (apb_request_gap.size() > 0 && apb_request_gap[0] >= 0)
+            gap = apb_request_gap.pop_front();
+        end while (gap >= 0);
       end
     end
   end
@@ -834,13 +875,58 @@ module roslyn_hfu_tb;
     apb_expect(STATUS, {20'd0, saturated_expected, 8'd0}, 32'h0000_0f00, {what, " STATUS.SATURATED"});
   endtask
 
+  // CONTROL COMMANDS
+  // A CONTROL write is refused until a status snapshot taken after the
+  // previous command has reached the APB side. The window is the longest
+  // refusal that command_race measured.
+  localparam int COMMAND_WINDOW = 8;       // pclk cycles after a command in which a write may be refused
+
+  task automatic wait_command_window();
+    while (pclk_cycle < command_cycle + COMMAND_WINDOW) begin
+      @(posedge pclk);
+      #2;
+    end
+  endtask
+
+  // A command that the bench needs is repeated while refused. A refusal
+  // must fall inside the window of the previous command and leave EPOCH,
+  // BUSY and spread_ready as they were.
+  task automatic control_command(bit [31:0] data, string what);
+    int ticket;
+    int tries;
+    int offset;
+    bit [3:0] ready;
+    bit error;
+    tries = 0;
+    error = 1'b1;
+    while (error && tries < 8) begin
+      ready = spread_ready;
+      ticket = apb_post(1'b1, CONTROL, data);
+      wait (apb_completed > ticket);
+      error = apb_reply_error[ticket];
+      tries++;
+      if (error) begin
+        offset = apb_reply_cycle[ticket] - command_cycle;
+        if (offset > COMMAND_WINDOW)
+          bench_error($sformatf("%s: CONTROL write %h refused %0d pclk cycles after the previous command", what, data, offset));
+        apb_expect(CONTROL, 32'(control_epoch) << 1, 32'h7, {what, ": CONTROL after a refused write"});
+        apb_expect(STATUS, 32'h0, 32'h1, {what, ": STATUS.BUSY after a refused write"});
+        if (ready == 4'hf && spread_ready != 4'hf && spread_waiting() == 0)
+          bench_error($sformatf("%s: spread_ready %b after a refused write", what, spread_ready));
+      end
+    end
+    if (error)
+      bench_error($sformatf("%s: CONTROL write %h still refused after %0d tries", what, data, tries));
+  endtask
+
+  // The CLEAR has reached the core once the next command can be taken.
   task automatic clear_flags();
-    apb_write(CONTROL, 32'h4 | (fold_epoch << 1));
+    control_command(32'h4 | (fold_epoch << 1), "CONTROL.CLEAR");
     saturated_expected = '0;
     coord_errors_expected = 0;
     flit_drops_expected = 0;
     parity_errors_expected = 0;
-    repeat (4) @(posedge pclk);
+    wait_command_window();
   endtask
 
   // WAITS
@@ -1038,7 +1124,7 @@ module roslyn_hfu_tb;
     beats_accepted = 0;
     fold_start_cycle = cycle;
     if (launch_start_write) begin
-      apb_write(CONTROL, 32'h1 | (epoch << 1));
+      control_command(32'h1 | (epoch << 1), "START");
       block_spread_later();
     end
   endtask
@@ -1637,11 +1723,12 @@ module roslyn_hfu_tb;
     int second;
     bit [31:0] unused;
     bit error;
-    first = apb_post(1'b1, CONTROL, 32'h4, 1'b0);
-    second = apb_post(write, address, wdata, 1'b1);
+    wait_command_window();
+    first = apb_post(1'b1, CONTROL, 32'h4);
+    second = apb_post(write, address, wdata, 0);
     apb_wait(first, unused, error);
     if (error)
-      bench_error($sformatf("%s: CONTROL.CLEAR refused", what));
+      bench_error($sformatf("%s: CONTROL.CLEAR refused %0d pclk cycles after the previous command", what, apb_reply_cycle[first] - command_cycle));
     apb_wait(second, rdata, error);
     if (error != expect_error)
       bench_error($sformatf("%s: access to %h right after a CONTROL write gave PSLVERR %b", what, address, error));
@@ -1701,11 +1788,12 @@ module roslyn_hfu_tb;
     launch_fold(1);
     parity_flip_phase = -1;
 
-    // refused while busy
+    // refused while busy, the START after the window of the one before
     apb_expect(STATUS, 32'h1, 32'h1, "BUSY after the start");
-    apb_write_refused(CONTROL, 32'h3, "start while busy");
     apb_write_refused(DESCRIPTORS + 12'h020, 32'h0000_0210, "descriptor write while busy");
     apb_expect(DESCRIPTORS + 12'h020, descriptor_register(descriptors[2], 0), 32'hffff_ffff, "descriptor after a refused write");
+    wait_command_window();
+    apb_write_refused(CONTROL, 32'h1, "start while busy");
     apb_expect(CONTROL, 32'h2, 32'h7, "CONTROL.EPOCH");
 
     // wrong epoch flits in mid phase x
@@ -1857,15 +1945,24 @@ module roslyn_hfu_tb;
   localparam bit [11:0] DESC5_LOOP_X = 12'h15c;
 
   access_kind_t plan_kind[$];
-  int plan_cycle[$];                       // pclk cycle in which each access is decided
+  int plan_cycle[$];                       // decision cycle, counted from the second command after it
   int plan_ticket[$];
-  int longest_refusal = 0;
+  int refused_writes[64];                  // CONTROL writes by pclk cycles after the last command
+  int taken_writes[64];
+  bit ready_watch = 1'b0;
+  realtime ready_fall_time;
+
+  // first fall of spread_ready in a trial
+  always @(posedge clk)
+    if (ready_watch && spread_ready != 4'hf) begin
+      ready_fall_time = $realtime;
+      ready_watch = 1'b0;
+    end
 
   // After a command: S start, C clear, T status read, D descriptor write,
   // and - for one more idle pclk cycle before the next access. Chained
   // accesses are two cycles apart, so each check is planned at even and at
-  // odd offsets. D writes the value that the register holds, because it
-  // may land before the START is taken, when it is allowed.
+  // odd offsets.
   string race_patterns[6] = '{"TTTTTTTTTTTTTTTTTTTT", "-TTTTTTTTTTTTTTTTTTT", "SSSSSDTTTTTTTTTTTTTT",
                               "-SSSSSDTTTTTTTTTTTTT", "TSTDTTTTTTTTTTTTTTTT", "-TSTDTTTTTTTTTTTTTTT"};
 
@@ -1892,30 +1989,35 @@ module roslyn_hfu_tb;
     end
   endfunction
 
-  // An access two cycles after the one before is chained to it. A later one
-  // is posted in the pclk cycle before its setup phase, when the driver
-  // must be idle.
-  task automatic post_plan(int start_epoch, int clear_epoch);
-    int previous;
+  // The first access is posted in the pclk cycle before its setup phase
+  // and the rest follow it with the planned idle cycles between them. The
+  // second command is repeated every two cycles until it is taken. The
+  // STARTs of a pattern carry the other epoch, so a refused one that
+  // changed EPOCH would show.
+  task automatic post_plan(int start_epoch, int clear_epoch, int second);
+    int gap;
     bit write;
     bit [11:0] address;
     bit [31:0] data;
-    previous = -10;
     plan_ticket.delete();
+    while (pclk_cycle < plan_cycle[0] - 2) begin
+      @(posedge pclk);
+      #2;
+    end
     foreach (plan_cycle[i]) begin
       case (plan_kind[i])
-        START_WRITE: begin write = 1'b1; address = CONTROL; data = 32'h1 | (start_epoch << 1); end
+        START_WRITE: begin write = 1'b1; address = CONTROL; data = 32'h1 | ((i == 0 || i == second ? start_epoch : 1 - start_epoch) << 1); end
         CLEAR_WRITE: begin write = 1'b1; address = CONTROL; data = 32'h4 | (clear_epoch << 1); end
-        DESCRIPTOR_WRITE: begin write = 1'b1; address = DESC5_LOOP_X; data = descriptor_register(descriptors[5], 3); end
+        DESCRIPTOR_WRITE: begin write = 1'b1; address = DESC5_LOOP_X; data = descriptor_register(descriptors[5], 3) ^ 32'h1; end
         default: begin write = 1'b0; address = STATUS; data = 32'd0; end
       endcase
-      if (plan_cycle[i] != previous + 2)
-        while (pclk_cycle < plan_cycle[i] - 2) begin
-          @(posedge pclk);
-          #2;
-        end
-      plan_ticket.push_back(apb_post(write, address, data, plan_cycle[i] == previous + 2));
-      previous = plan_cycle[i];
+      if (i == 0)
+        gap = -1;
+      else if (i == second + 1)
+        gap = plan_cycle[i] - 2;
+      else
+        gap = plan_cycle[i] - plan_cycle[i - 1] - 2;
+      plan_ticket.push_back(apb_post(write, address, data, gap, i == second));
     end
     wait (apb_completed > plan_ticket[plan_ticket.size() - 1]);
   endtask
@@ -1929,35 +2031,58 @@ module roslyn_hfu_tb;
     return result;
   endfunction
 
+  // Only a CLEAR, or a START while idle, has no other reason to be refused.
+  function automatic void count_control_write(int offset, bit refused, string what);
+    if (offset < 64 && refused)
+      refused_writes[offset]++;
+    else if (offset < 64)
+      taken_writes[offset]++;
+    if (refused && offset > COMMAND_WINDOW)
+      bench_error($sformatf("%s: CONTROL write refused %0d pclk cycles after the previous command", what, offset));
+  endfunction
+
   task automatic test_command_race();
     int trial;
+    int longest;
     watchdog_cycles = 400000;
     watchdog_time = 400us;
+    for (int i = 0; i < 64; i++) begin
+      refused_writes[i] = 0;
+      taken_writes[i] = 0;
+    end
     queue_random_points(500);
     wait_spread_empty(2000);
     launch_fold(1);
     finish_fold(2000, "fold before the command races");
 
-    // A CONTROL write needs two pclk cycles, so the second command is
-    // decided at least two cycles after the first. Where the command can
-    // still be in flight every pattern runs twice, once with the pclk edge
-    // in each half of the clk period.
+    // A refused command is repeated every two pclk cycles, so the trials
+    // start it at every offset from 2 to 14, even and odd, with the pclk
+    // edge in each half of the clk period. Up to 6 every pattern runs.
     trial = 0;
-    for (int k = 2; k <= 30; k++)
-      for (int order = 0; order < 2; order++) begin
-        if (k <= 6) begin
-          foreach (race_patterns[v])
-            for (int half = 0; half < 2; half++)
+    for (int k = 2; k <= 14; k++)
+      for (int order = 0; order < 2; order++)
+        for (int half = 0; half < 2; half++)
+          if (k <= 6) begin
+            foreach (race_patterns[v])
               command_trial(order == 1, k, race_patterns[v], (half + $urandom_range(999) / 1000.0) / 2.0);
-        end else begin
-          command_trial(order == 1, k, race_patterns[trial % 6], $urandom_range(999) / 1000.0);
-          trial++;
-        end
-      end
-    $display("longest CONTROL refusal after a command: %0d pclk cycles", longest_refusal);
+          end else begin
+            command_trial(order == 1, k, race_patterns[trial % 6], (half + $urandom_range(999) / 1000.0) / 2.0);
+            trial++;
+          end
+
+    longest = 0;
+    for (int offset = 0; offset < 64; offset++)
+      if (refused_writes[offset] > 0)
+        longest = offset;
+    for (int offset = 2; offset <= longest + 2; offset++)
+      $display("CONTROL writes decided %0d pclk cycles after a command: %0d refused, %0d taken", offset, refused_writes[offset], taken_writes[offset]);
+    if (taken_writes[longest + 1] == 0)
+      bench_error($sformatf("command race set up: no CONTROL write decided %0d pclk cycles after a command", longest + 1));
+    $display("longest CONTROL refusal after a command: a write decided %0d pclk cycles after the previous command was refused; every write decided %0d or more cycles after it was taken",
+             longest, longest + 1);
   endtask
 
-  // CLEAR decided in pclk cycle n and START in n + k, or the other way
+  // CLEAR decided in pclk cycle n and START from n + k on, or the other way
   // round, after a fold has ended. From the taken START until the last beat
   // the unit must read busy and refuse a second START and descriptor writes.
   task automatic command_trial(bit start_first, int k, string pattern, real phase_fraction);
@@ -1966,18 +2091,15 @@ module roslyn_hfu_tb;
     int clear_epoch;
     int first;
     int second;
+    int second_taken;
     int ticket;
+    int planned;
+    int command;
+    int latest_refused;
     int start_cycle;
     realtime start_time;
     int clear_cycle;
-    int second_cycle;
-    access_kind_t second_kind;
-    int attempt_cycle[$];                  // the second command and its retries
-    bit attempt_refused[$];
-    int refusals;
-    bit prompt;
-    string refused_text;
-    int retries;
+    bit measured;
     int polls;
     int limit;
     int status_tickets[$];
@@ -2016,8 +2138,10 @@ module roslyn_hfu_tb;
     launch_fold(epoch);
     launch_start_write = 1'b1;
     first_grant_time[epoch] = -1.0;
+    ready_fall_time = -1.0;
+    ready_watch = 1'b1;
 
-    // commands at n and n + k
+    // commands at n and from n + k on
     plan_kind.delete();
     plan_cycle.delete();
     @(posedge pclk);
@@ -2030,7 +2154,7 @@ module roslyn_hfu_tb;
       second = plan_kind.size();
       plan_kind.push_back(CLEAR_WRITE);
       plan_cycle.push_back(first + k);
-      plan_pattern(clear_pattern(pattern), first + k + 2, first + k + 40);
+      plan_pattern(clear_pattern(pattern), 2, 40);
     end else begin
       plan_kind.push_back(CLEAR_WRITE);
       plan_cycle.push_back(first);
@@ -2038,24 +2162,41 @@ module roslyn_hfu_tb;
       second = plan_kind.size();
       plan_kind.push_back(START_WRITE);
       plan_cycle.push_back(first + k);
-      plan_pattern(pattern, first + k + 2, first + k + 40);
+      plan_pattern(pattern, 2, 40);
     end
-    post_plan(epoch, clear_epoch);
+    post_plan(epoch, clear_epoch, second);
+    apb_expect(CONTROL, 32'(control_epoch) << 1, 32'h7, {what, ": CONTROL after the commands"});
 
-    // what was taken
-    second_kind = start_first ? CLEAR_WRITE : START_WRITE;
+    // what was taken, and when
     start_cycle = -1;
     clear_cycle = -1;
+    second_taken = -1;
+    command = -1;
+    latest_refused = -1;
     descriptor_taken = 1'b0;
     foreach (plan_ticket[i]) begin
       ticket = plan_ticket[i];
-      if (apb_reply_cycle[ticket] != plan_cycle[i])
-        bench_error($sformatf("%s: access %0d decided in pclk cycle %0d, planned for %0d", what, i, apb_reply_cycle[ticket], plan_cycle[i]));
+      planned = i <= second ? plan_cycle[i] : second_taken + plan_cycle[i];
+      if (apb_reply_first_cycle[ticket] != planned)
+        bench_error($sformatf("%s: access %0d decided in pclk cycle %0d, planned for %0d", what, i, apb_reply_first_cycle[ticket], planned));
       error = apb_reply_error[ticket];
-      if (i >= second && plan_kind[i] == second_kind) begin
-        attempt_cycle.push_back(plan_cycle[i]);
-        attempt_refused.push_back(error);
+      if (i == second)
+        second_taken = apb_reply_cycle[ticket];
+
+      // tries two cycles apart, all refused but the last
+      measured = plan_kind[i] == CLEAR_WRITE || (plan_kind[i] == START_WRITE && start_cycle < 0);
+      if (measured && command >= 0) begin
+        for (int t = 0; t < apb_reply_refusals[ticket]; t++) begin
+          count_control_write(apb_reply_first_cycle[ticket] + 2 * t - command, 1'b1, what);
+          if (command == first)
+            latest_refused = apb_reply_first_cycle[ticket] + 2 * t;
+        end
+        if (!error)
+          count_control_write(apb_reply_cycle[ticket] - command, 1'b0, what);
       end
+      if (!error && (plan_kind[i] == START_WRITE || plan_kind[i] == CLEAR_WRITE))
+        command = apb_reply_cycle[ticket];
+
       case (plan_kind[i])
         START_WRITE:
           if (!error && start_cycle < 0) begin
@@ -2068,12 +2209,12 @@ module roslyn_hfu_tb;
         CLEAR_WRITE:
           if (!error && clear_cycle < 0)
             clear_cycle = apb_reply_cycle[ticket];
-          else if (error && i == 0)
-            bench_error($sformatf("%s: CLEAR after the fold completed with PSLVERR", what));
         DESCRIPTOR_WRITE:
-          if (!error && start_cycle >= 0)
+          if (!error) begin
             bench_error($sformatf("%s: DESC5_LOOP_X write %0d pclk cycles after the START completed without PSLVERR",
                                   what, apb_reply_cycle[ticket] - start_cycle));
+            descriptor_taken = 1'b1;
+          end
         default: begin
           if (error)
             bench_error($sformatf("%s: STATUS read completed with PSLVERR", what));
@@ -2081,33 +2222,8 @@ module roslyn_hfu_tb;
         end
       endcase
     end
-    if (start_first && apb_reply_error[plan_ticket[0]])
-      bench_error($sformatf("%s: START after the fold completed with PSLVERR", what));
-
-    // retries until taken
-    retries = 0;
-    while (start_cycle < 0 && retries < 20) begin
-      ticket = apb_post(1'b1, CONTROL, 32'h1 | (epoch << 1), 1'b0);
-      wait (apb_completed > ticket);
-      if (!apb_reply_error[ticket]) begin
-        start_cycle = apb_reply_cycle[ticket];
-        start_time = apb_reply_time[ticket];
-      end
-      if (!start_first) begin
-        attempt_cycle.push_back(apb_reply_cycle[ticket]);
-        attempt_refused.push_back(apb_reply_error[ticket]);
-      end
-      retries++;
-    end
-    while (clear_cycle < 0 && retries < 20) begin
-      ticket = apb_post(1'b1, CONTROL, 32'h4 | (clear_epoch << 1), 1'b0);
-      wait (apb_completed > ticket);
-      if (!apb_reply_error[ticket])
-        clear_cycle = apb_reply_cycle[ticket];
-      attempt_cycle.push_back(apb_reply_cycle[ticket]);
-      attempt_refused.push_back(apb_reply_error[ticket]);
-      retries++;
-    end
+    if (apb_reply_error[plan_ticket[0]])
+      bench_error($sformatf("%s: %s after the fold completed with PSLVERR", what, start_first ? "START" : "CLEAR"));
     if (clear_cycle >= 0) begin
       saturated_expected = '0;
       coord_errors_expected = 0;
@@ -2115,32 +2231,17 @@ module roslyn_hfu_tb;
       parity_errors_expected = 0;
     end
     if (start_cycle < 0 || clear_cycle < 0) begin
-      bench_error($sformatf("%s: START or CLEAR still refused after %0d retries", what, retries));
+      bench_error($sformatf("%s: START or CLEAR still refused after %0d tries", what, apb_reply_refusals[plan_ticket[second]]));
       abort_fold();
       return;
     end
     block_spread_later();
-
-    // The refusal is timed only where a refused attempt was retried within
-    // three pclk cycles, which the plan does after some patterns only.
-    second_cycle = -1;
-    refusals = 0;
-    prompt = 1'b0;
-    foreach (attempt_cycle[i]) begin
-      if (second_cycle < 0 && attempt_refused[i])
-        refusals++;
-      if (second_cycle < 0 && !attempt_refused[i]) begin
-        second_cycle = attempt_cycle[i];
-        prompt = i > 0 && attempt_cycle[i] - attempt_cycle[i - 1] <= 3;
-      end
-    end
-    if (prompt && second_cycle - first > longest_refusal)
-      longest_refusal = second_cycle - first;
-    refused_text = "";
-    if (refusals > 0)
-      refused_text = $sformatf(" after %0d refused", refusals);
-    $display("%s %s, pclk edge %0.3f ns after clk: %s taken %0d pclk cycles after the first command%s", what, pattern, phase,
-             start_first ? "CLEAR" : "START", second_cycle - first, refused_text);
+    if (latest_refused < 0)
+      $display("%s %s, pclk edge %0.3f ns after clk: %s taken at n + %0d, none refused",
+               what, pattern, phase, start_first ? "CLEAR" : "START", second_taken - first);
+    else
+      $display("%s %s, pclk edge %0.3f ns after clk: %s taken at n + %0d, last refused at n + %0d",
+               what, pattern, phase, start_first ? "CLEAR" : "START", second_taken - first, latest_refused - first);
 
     // busy until the last beat
     polls = 0;
@@ -2157,7 +2258,7 @@ module roslyn_hfu_tb;
         if (!error)
           bench_error($sformatf("%s: START in mid fold completed without PSLVERR", what));
       end else begin
-        ticket = apb_post(1'b0, STATUS, 32'd0, 1'b0);
+        ticket = apb_post(1'b0, STATUS, 32'd0);
         wait (apb_completed > ticket);
         status_tickets.push_back(ticket);
       end
@@ -2182,10 +2283,12 @@ module roslyn_hfu_tb;
                             what, apb_reply_data[bad_ticket], apb_reply_cycle[bad_ticket] - start_cycle, bad_reads, busy_reads));
     if (first_grant_time[epoch] >= 0.0 && first_grant_time[epoch] < start_time)
       bench_error($sformatf("%s: first credit granted before the START was taken", what));
+    if (ready_fall_time >= 0.0 && ready_fall_time < start_time)
+      bench_error($sformatf("%s: spread_ready fell before the START was taken", what));
     finish_fold(2000, what);
 
     // a taken descriptor write is undone for the next trial
-    apb_expect(DESC5_LOOP_X, descriptor_register(descriptors[5], 3), 32'hffff_ffff, {what, ": DESC5_LOOP_X after the refused write"});
+    apb_expect(DESC5_LOOP_X, descriptor_register(descriptors[5], 3), 32'hffff_ffff, {what, ": DESC5_LOOP_X after the refused writes"});
     if (descriptor_taken)
       apb_write(DESC5_LOOP_X, descriptor_register(descriptors[5], 3));
   endtask

@@ -32,6 +32,7 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | 56ba4d0 | the fold's three received-count rows are three named registers instead of an unpacked array | synthesis wrote the array as one 18-bit register under row 0's name, so the register-by-register comparison with the RTL left 567 registers and 144 SRAM inputs unproved (fold sign-off, rtl); the rtl check on the placed database of the new netlist proves all registers and SRAM inputs |
 | e3eac2e | the fold's credit counter registers the row product and plane count of every receive phase in every cycle, and the descriptors are stable from the cycle before the fold's start | the path from the descriptors and the start through the phase select and multiplier to `row_points` missed setup by 61.8 ps at the fold's global route (runs/fourth-pass.rst) |
 | 47772b6 | the top's core reset register and each partition's reset register are written in separate `always_ff` blocks under `(* keep *)` | synthesis merged the five partition reset registers into `core_reset`, which drove every partition across the die and missed setup by 25.2 ps in flat timing (runs/twelfth-pass.rst); the four-state reset simulation, bench, coverage and mutants pass on the change |
+| 966a74d | the core leaves the fold only once the top's drain port holds no beat, and the APB side refuses a `CONTROL` write until a status snapshot taken after the previous command has arrived | with the last one or two drain beats held by `drain_ready`, DONE rose and `spread_ready` and START were released (bench run `drain_hold`); a START within one status round trip of a CLEAR let a snapshot from before the CLEAR pass as current, so STATUS read DONE during the fold and a second START was taken and dropped (bench run `command_race`) |
 
 | target (specification) | measured | from |
 | --- | --- | --- |
