@@ -2,20 +2,21 @@
 
 Roslyn-HFU is the PME charge-grid halo fold unit of one node of a molecular dynamics chip. It accumulates the spread charge of the node's shell in 20 bank SRAMs, and on a start it sends the three outside overlap slabs to the +x, +y and +z neighbours, adds what the -x, -y and -z neighbours send, and drains every finished inside point to grid memory. It is built in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) in three levels: the bank partition `hfu_bank` placed four times, the fold partition `hfu_fold` and the top `roslyn_hfu`, about 111,000 cells and 24 SRAM macros.
 
-![Roslyn-HFU, twelfth pass](runs/images/roslyn_hfu_unit.png)
+![Roslyn-HFU, thirteenth pass](runs/images/roslyn_hfu_unit.png)
 
-The whole unit as built in the twelfth pass: the fold strip along the north edge, the four bank copies in two rows, the 24 SRAMs (dark), the channels and margins that hold the top's own logic (grey), the top's M7 signal wires (hatched), the M9 power straps and the ports (red, by edge). `make picture` draws it from the top's GDS and DEF.
+The whole unit as built in the thirteenth pass: the fold strip along the north edge, the four bank copies in two rows, the 24 SRAMs (dark), the channels and margins that hold the top's own logic (grey), the top's M7 signal wires (hatched), the M9 power straps and the ports (red, by edge). `make picture` draws it from the top's GDS and DEF.
 
 ## Status
 
-The design is not signed off at this commit. The twelfth pass (runs/twelfth-pass.rst) restored the outline to the specification's sizing, rebuilt the fold partition and the top on it, and changed the top's reset and clock structure for flat timing. The bank partition is unchanged since the eleventh pass (runs/eleventh-pass.rst), whose sign-off run stands for it.
+The design is not signed off at this commit. The thirteenth pass (runs/thirteenth-pass.rst) mended two faults of the top's control logic (RTL change 966a74d below) and the top's crossing and shift-mode constraints, and built every level again from an empty build folder.
 
-- Closed in this pass: the outline, now 281.664 x 200.880 um (56,581 um2, 1.40:1), with the fold strip's flit pins in bit order on either side of its SRAMs and the network registers in a 2.16 um north margin.
-- hfu_bank: SIGNOFF PASS, 27 checks (eleventh pass); setup +7.6 ps at SS, hold +7.1 ps at FF, port skew 29.8 ps, IR drop 0.31%.
-- hfu_fold: SIGNOFF FAIL with 26 of 27 checks passed (twelfth pass). Setup +7.2 ps at SS, hold +4.8 ps at FF, port skew 43.3 ps, IR drop 0.36%, 19.83 mW. The one miss is clock slew at one register (77.5 ps at TT against 60 ps), which the ECO stage's useful-skew step hung on a branch net; it stands in signoff/pending.
-- roslyn_hfu: rebuilt on the new fold views, not yet signed off. The flow's final stage reads setup +3.0 ps at SS, hold +13.5 ps at SS and -4.1 ps at FF (one endpoint), and port registers at most 37.4 ps from the mean. It has 20,075 cells of its own and 7.3% SLVT.
-- Flat timing: fails, and worse than in the eleventh pass: setup -88.7 ps at SS, hold -42.0 ps at FF. The reset paths are gone from the worst. The partition clock balance placed banks 1 to 3 on the tree's wire estimate, and as routed their registers stand about 100 ps before the top's. See signoff/pending and runs/twelfth-pass.rst.
-- Open: the top's sign-off on the new build, the fold's clock slew miss, and one `make signoff` from a clean checkout into an empty build folder, which has not been run as one command.
+- hfu_bank: SIGNOFF PASS, 27 checks (thirteenth pass); setup +7.6 ps at SS, hold +7.1 ps at FF, port skew 29.8 ps, IR drop 0.31%.
+- hfu_fold: SIGNOFF FAIL with 26 of 27 checks passed (thirteenth pass). Setup +7.2 ps at SS, hold +4.8 ps at FF, port skew 43.3 ps, IR drop 0.36%, 19.83 mW. The one miss is clock slew at one register (77.47 ps at TT against 60 ps, in both modes), which the ECO stage's useful-skew step hung on a branch net; both items stand in signoff/pending.
+- roslyn_hfu: SIGNOFF FAIL with 27 checks passed (thirteenth pass). Setup 0.0 ps at SS, hold +15.6 ps at SS and +10.0 ps at FF, DRC and LVS pass; 19,672 cells of its own, 5.2% SLVT. It fails on static IR drop inside the fold strip against 2.2%: 2.65% in the recorded run, whose bump map was that of the eleventh pass's larger die, and 2.69% on VDD when the ir check was run again with the map of this die, which is now in signoff/roslyn_hfu.toml. It also fails the levels check, which reads the fold's FAIL.
+- Flat timing: setup -0.1 ps at SS (one endpoint), hold +22.3 ps at SS and +8.1 ps at FF in mode func, and mode shift passes. The partitions' registers stand within 13 ps of the top's as routed. It still fails on that endpoint and on skew at the partition boundaries, where the top's port registers stand up to 85.6 ps from a partition's mean against the 20 ps that the budgets assume (signoff/pending).
+- The reset link's request trails the command toggle by 81.5 ps at SS and 38.0 ps at FF at their first stages, against half a clk period (flat timing).
+- Scan flush passes on every level's final netlist. Idle standard-cell power is 11.29% of full load (3.83 of 33.93 mW at TT).
+- Open: the fold's clock slew, the top's IR drop at the fold strip, flat timing at the boundaries, and one `make signoff` as a single command; this pass ran its steps by hand on an empty build folder.
 
 Setup, hold and skew figures at SS and FF, in the list above and where the targets table marks them, are estimates for paths through the SRAMs, because the platform has a single typical Liberty view of the SRAMs, which the flow and sign-off use at every corner with cell delays derated by 10% each way.
 
@@ -38,17 +39,17 @@ The RTL is frozen at commit f678f1d, which made the last changes that the first 
 | --- | --- | --- |
 | fold and drain within 1,200 cycles of the last spread point | 970 cycles | bench run `workload` |
 | four spread points a cycle without bank conflicts | 4.00 | bench run `stream` |
-| bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` on the RTL, and sign-off's gate simulation of the workload on each level's synthesised and final netlists (twelfth pass for the fold) |
+| bank read latency equal for all banks, at most 8 cycles | 7 on every bank | bench run `workload` on the RTL, and sign-off's gate simulation of the workload on each level's synthesised and final netlists (thirteenth pass) |
 | one accumulate a cycle back-to-back to one word | 1.00 | bench run `same_address` |
-| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps (eleventh pass sign-off); fold: setup +7.2 ps, FF hold +4.8 ps (twelfth pass sign-off); top: setup +3.0 ps, FF hold -4.1 ps (twelfth pass, flow's final stage, not signed off); estimates through the SRAMs | signoff, runs/twelfth-pass.rst |
-| setup and hold, flat across both levels | setup -88.7 ps at SS, hold -25.9 ps at SS and -42.0 ps at FF in mode func, hold -5.4 ps at FF in mode shift (twelfth pass, top's flow netlist; pending); estimates through the SRAMs | scripts/flat_timing.sh, runs/twelfth-pass.rst |
-| SLVT at most 25% of cells | bank 3.4% (eleventh pass), fold 13.1%, top 7.3% (twelfth pass), final | scripts/vt_share.tcl |
-| idle standard-cell power at most 15% of full load | 12.04% (4.14 of 34.35 mW at TT), eleventh pass; not measured on the twelfth pass's netlists | scripts/idle_power.sh (every level from its sign-off netlist and TT parasitics), runs/eleventh-pass.rst |
-| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31% (eleventh pass), fold 0.36% (twelfth pass); top 1.98% on the eleventh pass's die, not measured on the new one | signoff on each level |
-| clock skew at port registers | bank 29.8 ps (eleventh pass), fold 43.3 ps (twelfth pass sign-off), top 37.4 ps (twelfth pass ECO stage, not signed off), limit 45.5 ps at FF; at the partition boundaries up to 156.2 ps at SS and 108.0 ps at FF from each partition's mean (limit 20 ps, pending); estimates through the SRAMs | signoff, scripts/flat_timing.sh, runs/twelfth-pass.rst |
+| setup and hold at SS with OCV, hold at FF, per level | bank: setup +7.6 ps, FF hold +7.1 ps; fold: setup +7.2 ps, FF hold +4.8 ps; top: setup 0.0 ps, FF hold +10.0 ps (thirteenth pass sign-off); estimates through the SRAMs | signoff, runs/thirteenth-pass.rst |
+| setup and hold, flat across both levels | setup -0.1 ps at SS (one endpoint), hold +22.3 ps at SS and +8.1 ps at FF in mode func; mode shift setup +90.4 ps, hold +4.8 ps at FF (thirteenth pass, top's flow netlist; pending); estimates through the SRAMs | scripts/flat_timing.sh, runs/thirteenth-pass.rst |
+| SLVT at most 25% of cells | bank 3.4%, fold 13.1%, top 5.2% (thirteenth pass), final | scripts/vt_share.tcl |
+| idle standard-cell power at most 15% of full load | 11.29% (3.83 of 33.93 mW at TT), thirteenth pass | scripts/idle_power.sh (every level from its sign-off netlist and TT parasitics), runs/thirteenth-pass.rst |
+| static IR drop within 3% (2.2% top, 0.8% partition) | bank 0.31%, fold 0.36%, top 2.69% on VDD at the fold strip (thirteenth pass; pending) | signoff on each level, runs/thirteenth-pass.rst |
+| clock skew at port registers | bank 29.8 ps, fold 43.3 ps, top 72.6 ps (thirteenth pass sign-off, clocks check passed), limit 45.5 ps at FF; at the partition boundaries up to 85.6 ps at SS from each partition's mean (limit 20 ps, pending); estimates through the SRAMs | signoff, scripts/flat_timing.sh, runs/thirteenth-pass.rst |
 | channels between partitions at most 12 um | 11.664 um | scripts/check_floorplan.tcl |
 | outline 1.4:1 from 52% starting utilisation | 281.664 x 200.880 um die (56,581 um2, 1.40:1), 279.504 x 198.720 um core; each partition at 52%, the unit at 42% | the top's floorplan log, runs/twelfth-pass.rst |
-| coverage at least 90% of lines and branches | 99.2% lines, 98.1% branches (twelfth pass) | signoff coverage, top bench |
+| coverage at least 90% of lines and branches | 99.4% lines, 98.0% branches (thirteenth pass) | signoff coverage, top bench |
 
 Cell counts at QUEUE_DEPTH 14 after synthesis: bank 14,253 (four copies), fold 37,470, top 15,138 (fifth pass). The fold partition is well above its estimate of 19,000 and the banks below their 20,000; runs/first-placement.rst has the reasons. After routing (fifth pass), the bank holds 18,985 cells and fills 60.5% of its core, the fold 45,531 cells at 62.2% (45,637 after the seventh pass's ECO), and the top's own 19,883 cells (2,962 um2) fill 20.2% of its channels and margins; after the eleventh pass's ECO stage the top holds 20,162 cells of its own (2,987.5 um2, 20.4%).
 
